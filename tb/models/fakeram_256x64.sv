@@ -1,0 +1,42 @@
+// Behavioural model of the 256x64 SRAM macro with ordinary writes.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [0:255];
+  logic        stuck;
+  string       fault_path;
+
+  // A plusarg +sram_fault=TEXT sticks read bit 0 at 1 in every instance
+  // whose hierarchical name contains TEXT, for the memory test.
+  initial begin
+    stuck = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      stuck = kdb_model_path_match($sformatf("%m"), fault_path);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in] | {63'd0, stuck};
+    end
+  end
+
+  function automatic logic kdb_model_path_match(string path, string text);
+    for (int i = 0; i + text.len() <= path.len(); i++) begin
+      if (path.substr(i, i + text.len() - 1) == text) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+endmodule
