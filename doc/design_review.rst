@@ -1,0 +1,203 @@
+Kazoo-DBL design review
+=======================
+
+The plan was reviewed before design work by reviewers who had taken no part
+in it and had only the requirements and the plan (DR-01 to DR-15). A second
+review of the fixed plan found five more cases (R2-1 to R2-5). Every finding
+is a failing case worked through the plan. The fixes are part of the Kazoo-DBL
+specification and the Kazoo-DBL interface, and no limit was eased.
+
+Testbench runs are named by their ``+test=`` argument, and their results are
+recorded in runs/. The power, duty and IR scripts and the sign-off IR run of
+the first full pass have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - At partial load, input (y+2, x+2) arrives two lines and 8 cycles after
+       input (y, x). A 12-stage pipeline then gave two lines and 20 cycles,
+       over the bound of two lines and 16
+     - serious
+     - 8 register stages from the handshake of input (y+2, x+2) to the output
+       handshake. The 3x3 statistics start a pixel earlier
+     - ``test=workload`` and ``test=partial``, which assert the latency of
+       every pixel
+   * - DR-02
+     - The window shifted per accepted pixel and line-buffer reads followed
+       the input, so the two trailing rows all came from one frozen window. A
+       next frame arriving during a trailing row needed a second read of one
+       bank
+     - serious
+     - Window shifts and reads follow the output position, writes follow the
+       input. At most 3 accesses a bank in 16 cycles
+     - ``test=blanking`` (long and zero vertical blank) and ``test=frames``
+       (start of frame during the trailing rows), against the model
+   * - DR-03
+     - Trailing rows entered the pipeline without credits. With
+       ``m_axis_tready`` low for 200 cycles after a frame's last pixel, about
+       184 outputs were lost. A credit per input instead deadlocks the first
+       frame
+     - serious
+     - One credit per output position, trailing ones included. The input is
+       held only when its next write would overwrite a row still needed
+     - ``test=backpressure``, long stalls during the trailing rows with no
+       vertical blank
+   * - DR-04
+     - With back-to-back frames, one shadow copy taken at the input's start
+       of frame applied frame N+1's noise settings, table and width to frame
+       N's last two rows. A width change needed two outputs a cycle
+     - serious
+     - Input settings at the input's start of frame, output settings carried
+       by the frame token, and a size change held at the input until the
+       previous frame has drained. Refined by R2-2 and R2-4
+     - ``test=frames``, new settings and table every frame and one width
+       change
+   * - DR-05
+     - Toggle and level crossings misfired when one side was reset alone. A
+       ring reset started BIST in mid-frame, a core reset re-armed a start
+       that was still high and wiped the grid, and sticky errors were set
+       falsely
+     - serious
+     - Four-phase handshakes. A receiver acts only on a request that rose
+       after its own reset, and a sender abandons on the other side's reset
+       and sets ``LOST``
+     - ``test=resets`` (each reset during a commit, a grid write and a BIST
+       start) and ``test=bist``
+   * - DR-06
+     - A ring reset cleared the staged grid word and address while the
+       core's request was still high, so a torn word went to another node. A
+       commit could copy a cleared set with width 0
+     - serious
+     - The committed copy and the staged grid word have no reset. A ring
+       reset clears only the ring node and its requests
+     - ``test=resets``, a ring reset during a grid write, with the output
+       checked to show that no other node changed
+   * - DR-07
+     - With synchronous resets, ``s_axis_tready``, ``m_axis_tvalid`` and
+       ``ring_out_valid`` stayed high until the first edge after the reset
+       port fell, so a transfer completed into logic in reset
+     - serious
+     - The plan gated these outputs with the asynchronously asserted reset.
+       That fix is replaced by R2-5's. With reset assertion through a
+       register, the domain's logic is still running at the first edge, so
+       the transfer there completes into running logic and is dropped with
+       the frame, and no transfer completes at a later edge
+     - ``test=resets``, which asserts each reset between clock edges and
+       checks that no transfer completes after the first edge until the
+       reset ends
+   * - DR-08
+     - A 16-bit accumulator keeps 6 fraction bits. At spacing 256 a truncated
+       increment drifts by up to 4 LSB a tap within a segment, about 25% of
+       unity gain over 25 taps on flat grey
+     - serious
+     - Rounded increments and an exact reload every 16 pixels, at most 1/8
+       LSB from exact bilinear, stated bit for bit
+     - ``python3 model/test_model.py`` (every spacing against exact
+       bilinear) and ``test=flat256``
+   * - DR-09
+     - The trailing rows run in the first two line periods of the vertical
+       blank with SRAMs enabled, while idle was defined as the whole blank
+       with no SRAM enabled
+     - serious
+     - Idle runs from the frame's last output, two line periods and up to 16
+       cycles after its last input, to the next start of frame
+     - Idle power and SRAM enable count over that window on the final routed
+       netlist, by the power script. Not run yet
+   * - DR-10
+     - With M7 free of power and M8 and M9 only under the bump rows, current
+       spread through M5 alone. An estimate at about 20 mW full load gave
+       4.2% drop at 1.25 times, over 3%
+     - serious
+     - Sparse M7 straps join M6 to a full M8 and M9 mesh, each bump feeds the
+       M9 straps under its pad, and the pad size (16 um) is stated
+     - Sign-off IR run of the first full pass, and the IR map at 1.25 times
+       full load. Not run yet
+   * - DR-11
+     - Hold buffers on the 1,164 SRAM inputs and scan hold repair exceed a
+       5,000-cell growth allowance, so 25 taps may place near 54,000 cells
+     - minor
+     - Growth allowance of 9,000 cells, SRAM clock pins on the register
+       tree, and ``TAPS`` set from the first placement count
+     - Cell counts at the first synthesis and first placement, in runs/
+   * - DR-12
+     - Three facing pairs of line-buffer macros need 136 um, the grid macros
+       are 84 um tall, 12 um channels get no taps, and a channel mouth lay
+       6 um from the keep-out
+     - minor
+     - Floorplan corrected. Channels carry a placement blockage, their
+       buffers stand at the mouths outside the keep-out, and the
+       interpolator sits north of the grid pair
+     - Floorplan check script (``scripts/check_floorplan.py``) and the first
+       floorplan picture in runs/
+   * - DR-13
+     - An input-stage clock gate enabled a cycle ahead cannot predict
+       ``s_axis_tvalid``, so the first pixel after a blank or a reset would
+       meet a closed gate
+     - minor
+     - The input register stays ungated
+     - ``test=blanking`` (start of frame after a long blank) and
+       ``test=resets`` (a pixel in the first cycle after a core reset)
+   * - DR-14
+     - BIST done and the 14 fail bits crossed through separate
+       synchronizers, so done could be read before a fail bit set in the
+       same cycle
+     - minor
+     - Done rises one cycle after the last compare, and the fail bits cross
+       as data of the same handshake, qualified by done
+     - ``test=bist_fault``, a fault injected into the last macro tested
+   * - DR-15
+     - A 64-pixel line at spacing 16 has 5 node columns, so 10 grid reads in
+       64 cycles (15.6%), not 12.5%
+     - minor
+     - Grid reads stated as 2 (W / 2^SX + 1) a line, and the IR analysis
+       uses the measured duty
+     - SRAM enable duty per macro, counted by the power script. Not run yet
+   * - R2-1
+     - A frame that arrives one line short hangs the stream until reset.
+       Output row H-3 waits for a row that never comes, and the new frame's
+       first word write would overwrite a needed row, so ``s_axis_tready``
+       stays low. The rest of a frame after a core reset in mid-frame was not
+       defined either
+     - serious
+     - Recovery rules: short lines and frames are completed with fill, the
+       tail of a long line and pixels without a start of frame are dropped,
+       and after a core reset pixels are dropped until ``TUSER``
+     - ``test=errors`` and ``test=resets`` (core reset in mid-frame)
+   * - R2-2
+     - A commit between a start of frame and its first output gives one
+       frame two sizes and can deadlock
+     - serious
+     - A pending bank, copied whole from the staged set at the input's start
+       of frame, from which the output side takes every setting
+     - ``test=frames``, commits between a start of frame and its first
+       output
+   * - R2-3
+     - Two core cycles fit between ring edges, so the ring side can miss a
+       short core reset and keep its requests blocked for good
+     - serious
+     - Each domain catches the other's reset port with asynchronous
+       assertion and synchronized release
+     - ``test=resets``, a core reset shorter than a ring period
+   * - R2-4
+     - Output settings loaded at one instant are too late for the
+       interpolator and too early for the noise stage
+     - serious
+     - Grid geometry loads when the interpolator starts fetching the frame's
+       first line, and the noise and blend settings switch at each stage as
+       the frame token passes
+     - ``test=frames``, new settings every frame, against the model
+   * - R2-5
+     - The asynchronous reset drove ``s_axis_tready`` and ``m_axis_tvalid``
+       straight into running neighbours, inside their setup windows
+     - serious
+     - Reset assertion through a register, used for both the port gating and
+       the logic, so the handshake outputs change only at clock edges
+     - ``test=resets``. The outputs are then timed like any other register
+       output by the port budgets

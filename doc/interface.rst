@@ -1,0 +1,749 @@
+Kazoo-DBL interface
+===================
+
+Kazoo-DBL takes 12-bit luma on an AXI4-Stream input at up to one pixel a
+cycle of ``core_clk`` and returns the deblurred luma, one frame of exactly W x
+H pixels for every frame that it accepts, on a matching AXI4-Stream output.
+It is configured and loaded with its field grid over an 8-bit daisy-chained
+register ring on ``ring_clk``. This document gives everything that can be
+seen at the ports and registers. The structure and budgets behind it are in
+the Kazoo-DBL specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 12 53
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.1 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - none
+     - Core domain reset, active low, any pulse
+   * - ``s_axis_tdata``
+     - in
+     - 16
+     - core
+     - Pixel in bits 11:0, bits 15:12 ignored
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - core
+     - First pixel of a frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - Last pixel of a line
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core
+     - Source offers a pixel
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - Block takes a pixel. Register output, 0 in reset
+   * - ``m_axis_tdata``
+     - out
+     - 16
+     - core
+     - Pixel in bits 11:0, bits 15:12 driven 0
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - core
+     - First pixel of a frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - Last pixel of a line
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core
+     - Block offers a pixel. Register output, 0 in reset
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - Sink takes a pixel
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, at most 200 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - none
+     - Ring domain reset, active low, any pulse
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring
+     - Ring byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - Ring byte present
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring
+     - Ring byte to the next node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - Ring byte present. Register output, 0 in reset
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - Chains 0 to 6 on ``core_clk``, chain 7 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - Chain outputs, same order
+
+In functional use every output is driven from registers, and no input
+reaches an output through logic alone. After each reset ``s_axis_tready``, ``m_axis_tvalid`` and
+``ring_out_valid`` are 0. The other outputs have a meaning only while their
+valid is high.
+
+Pixel streams
+-------------
+
+A pixel is unsigned, in ``TDATA[11:0]``. A line is W pixels and a frame is H
+lines, with W and H taken from the configuration (section Configuration).
+``TUSER`` marks pixel (0, 0) and ``TLAST`` marks pixel W-1 of every line. A
+transfer takes place at a rising edge of ``core_clk`` at which ``TVALID`` and
+``TREADY`` are both high. There is no ``TKEEP``, ``TSTRB``, ``TID`` or
+``TDEST``.
+
+Input
+  ``s_axis_tready`` is a register and never depends on ``s_axis_tvalid`` in
+  the same cycle. It is low in these cases and no others:
+
+  * while the core domain is in reset, and after it until a configuration
+    has arrived (section Resets)
+  * while fill pixels complete a short line or a short frame (section Frame
+    errors)
+  * while a start of frame waits for a size change to drain or for BIST
+    (section Requests that meet)
+  * while the input's next line-buffer write would overwrite a row that a
+    pending output still needs, which happens only after ``m_axis_tready``
+    has held the output.
+
+  When the block is configured, no BIST is requested, the frames are legal
+  and all of one size, and ``m_axis_tready`` is high, ``s_axis_tready`` is
+  high in every cycle, at line and frame boundaries too, whatever the
+  horizontal and vertical blanking.
+
+Output
+  The block sends exactly W x H pixels for every frame that it accepts, in
+  raster order, unless a core reset cuts the frame, with ``m_axis_tuser`` on (0, 0) and ``m_axis_tlast`` on x =
+  W-1 of every line, using that frame's W and H. ``m_axis_tdata[15:12]`` is 0.
+  Once ``m_axis_tvalid`` is high it stays high, with data, ``tuser`` and
+  ``tlast`` unchanged, until the transfer. The only exception is a core
+  reset, which withdraws the pixel (section Resets). ``m_axis_tready`` may
+  change in any cycle.
+
+Latency
+  At full rate, output (y, x) with x < W-2 and y < H-2 is handed over 8
+  cycles after the handshake of input (y+2, x+2), with ``m_axis_tready``
+  high. For input with a constant
+  line period of L cycles and at most 4 cycles between the pixels of a line,
+  and with ``m_axis_tready`` high, output (y, x) is handed over at most 2L +
+  16 cycles after input (y, x). This holds for every pixel, the last two
+  columns and the last two rows included. For pixels more than 4 cycles
+  apart the bound becomes 2L + 2k + 8, with k the cycles between pixels.
+
+Throughput
+  One pixel a cycle. The workload run prints ``FIGURE pixels_per_kcycle N``,
+  the input pixels accepted per 1,000 cycles while the source offers data and
+  the sink is ready. The limit is 1,000.
+
+Frame errors
+------------
+
+The stream input counts x and y against the frame's W and H. A pixel that
+breaks the frame structure is handled as below, and its error is set in
+``STATUS``. The output still carries W x H pixels for the frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 46 8
+
+   * - Error
+     - Condition
+     - Action
+     - Bit
+   * - ``ERR_SHORT_LINE``
+     - ``TLAST`` on pixel x < W-1
+     - The line is completed with fill pixels
+     - 8
+   * - ``ERR_LONG_LINE``
+     - No ``TLAST`` on pixel W-1
+     - The line ends at pixel W-1. The following pixels are accepted and
+       dropped up to and including the next ``TLAST``. A ``TUSER`` pixel among
+       them starts a frame as in the row below
+     - 9
+   * - ``ERR_EARLY_SOF``
+     - ``TUSER`` while the current frame is not complete
+     - The frame is completed with fill pixels, its open line and every
+       missing line, and then the ``TUSER`` pixel starts the new frame
+     - 10
+   * - ``ERR_MISSING_SOF``
+     - A pixel without ``TUSER`` where a frame must start
+     - The pixel and all that follow are accepted and dropped until a
+       ``TUSER`` pixel. The error is set once for the run of dropped pixels
+     - 11
+
+A fill pixel repeats the last pixel taken into the frame. Dropped pixels
+never count. Fill runs at one pixel a cycle with ``s_axis_tready`` low, so a
+frame that arrives one line short holds the input for one line period and
+then takes the next frame. An early ``TUSER`` pixel may be transferred at
+once and kept inside while the fill runs. When one pixel raises two errors,
+both are set.
+
+After a core reset the input accepts and drops pixels until a ``TUSER``
+pixel, and sets no error for them.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes on ``ring_clk``. The block forwards every
+byte from ``ring_in_*`` to ``ring_out_*`` exactly one ``ring_clk`` cycle later.
+A frame is a run of consecutive cycles with ``ring_in_valid`` high, and at
+least one cycle with ``ring_in_valid`` low separates two frames.
+
+Hop addressing
+  Byte 0 of a frame is the hop count HOP. A node that receives HOP = 0 is the
+  frame's target. Every node, the target included, forwards HOP - 1 modulo
+  256, so the target forwards 0xFF and no later node on a ring of fewer than
+  255 nodes acts on the frame. A frame sent with HOP = n therefore reaches
+  the node with n nodes before it and returns to the ring master with HOP =
+  n - N modulo 256 on a ring of N nodes. No strap is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 8
+
+   * - Command (byte 1)
+     - Bytes after the command
+     - Length
+   * - 0x01 ``REG_WRITE``
+     - ADDR, DATA_LO, DATA_HI, RESP
+     - 6
+   * - 0x02 ``REG_READ``
+     - ADDR, DATA_LO, DATA_HI, RESP. The target replaces DATA and RESP
+     - 6
+   * - 0x03 ``GRID_WRITE``
+     - WADDR_LO, WADDR_HI, 16 data bytes (bits 7:0 first), RESP
+     - 21
+
+RESP is sent as 0x00, and the target writes the response into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - RESP
+     - Name
+     - Meaning
+   * - 0x00
+     - none
+     - No node took the frame (wrong HOP, unknown command or a frame cut short)
+   * - 0x01
+     - ``OK``
+     - Done
+   * - 0x02
+     - ``BUSY``
+     - Refused because a request of the same kind is pending, with no effect
+   * - 0x03
+     - ``BAD_ADDRESS``
+     - Refused because the address is not mapped, with no effect. A read
+       returns data 0
+
+Timing of a frame at its target:
+
+* A ``REG_READ`` samples the register once, in the cycle in which DATA_LO is
+  received, and returns both data bytes from that sample.
+* A ``REG_WRITE`` takes effect in the cycle in which its RESP byte is
+  received. ``BUSY`` and ``BAD_ADDRESS`` are decided in that cycle.
+* A ``GRID_WRITE`` is refused with ``BUSY`` if ``GRID_PENDING`` is 1 when its
+  WADDR_HI byte is received. It is taken, and ``GRID_PENDING`` rises, when
+  its RESP byte is received. ``BAD_ADDRESS`` takes precedence over ``BUSY``.
+* A frame with an unknown command is forwarded unchanged apart from HOP. A
+  frame that ends before its RESP byte has no effect. Bytes after RESP are
+  forwarded unchanged.
+
+Registers
+---------
+
+Registers are 16 bits wide, in the ring domain, at 8-bit addresses. Unused
+bits read 0 and ignore writes. A write to a read-only register is ignored and
+answered ``OK``. Any address not listed is answered ``BAD_ADDRESS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 22 12 37 18
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - 15:0 0x4B44
+     - constant
+   * - 0x01
+     - ``CONTROL``
+     - WO
+     - 0 ``COMMIT``, 1 ``BIST_START``. Write 1 to act, reads 0
+     - no state
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - See the table below
+     - 0 at ring reset
+   * - 0x03
+     - ``BIST_RESULT``
+     - RO
+     - 13:0 one fail bit a macro, valid while ``BIST_DONE`` is 1
+     - 0 at ring reset
+   * - 0x04
+     - ``WIDTH``
+     - RW
+     - 12:0 W
+     - no reset
+   * - 0x05
+     - ``HEIGHT``
+     - RW
+     - 12:0 H
+     - no reset
+   * - 0x06
+     - ``GRID_GEOMETRY``
+     - RW
+     - 3:0 ``SX``, 7:4 ``SY``
+     - no reset
+   * - 0x07
+     - ``NOISE_OFFSET``
+     - RW
+     - 15:0
+     - no reset
+   * - 0x08
+     - ``NOISE_SLOPE``
+     - RW
+     - 7:0
+     - no reset
+   * - 0x09
+     - ``CORE_GAIN``
+     - RW
+     - 7:0, unsigned Q4.4
+     - no reset
+   * - 0x0A
+     - ``EDGE_SHIFT``
+     - RW
+     - 3:0
+     - no reset
+   * - 0x10 to 0x17
+     - ``BLEND_TABLE_0`` to ``_7``
+     - RW
+     - 6:0 entry 2i, 14:8 entry 2i+1 of register i
+     - no reset
+
+A register without reset reads an undefined value until it is first written.
+Software writes every register from 0x04 to 0x17 before the first
+``COMMIT``.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 8 22 10 60
+
+   * - Bit
+     - Name
+     - Access
+     - Set and cleared
+   * - 0
+     - ``COMMIT_PENDING``
+     - RO
+     - A committed set is on its way to the core, or waits for the core to
+       leave reset
+   * - 1
+     - ``GRID_PENDING``
+     - RO
+     - A grid word is on its way to the core or not yet written. When it
+       reads 0 again the word is in the macro
+   * - 2
+     - ``BIST_PENDING``
+     - RO
+     - From ``BIST_START`` until the result arrives, or until a core reset
+       abandons the test
+   * - 3
+     - ``BIST_DONE``
+     - RO
+     - A test has finished since the last ``BIST_START``. Cleared by
+       ``BIST_START``
+   * - 4
+     - ``BIST_FAIL``
+     - RO
+     - OR of ``BIST_RESULT``
+   * - 5
+     - ``CONFIGURED``
+     - RO
+     - Set by ``COMMIT``. The committed copy is valid
+   * - 8
+     - ``ERR_SHORT_LINE``
+     - W1C
+     - Sticky, section Frame errors
+   * - 9
+     - ``ERR_LONG_LINE``
+     - W1C
+     - Sticky
+   * - 10
+     - ``ERR_EARLY_SOF``
+     - W1C
+     - Sticky
+   * - 11
+     - ``ERR_MISSING_SOF``
+     - W1C
+     - Sticky
+   * - 12
+     - ``LOST``
+     - W1C
+     - Sticky. A transfer between the two domains was abandoned because one
+       of them was reset (section Resets)
+
+Every bit of ``STATUS`` is 0 after a ring reset. An event and a write of 1 to
+the same sticky bit in one cycle leave the bit set. Frame errors and BIST
+results reach ``STATUS`` a few ``ring_clk`` cycles after the core sees them.
+
+Configuration
+-------------
+
+A setting passes through four copies before it is used:
+
+1. ``REG_WRITE`` changes a working register in the ring domain.
+2. ``COMMIT`` copies all working registers into the committed copy and sends
+   it to the core. ``COMMIT_PENDING`` is 1 until the transfer has finished.
+3. The core copies the committed set into its staged set and from then on
+   accepts frames.
+4. When a frame's ``TUSER`` pixel is taken, the staged set is copied whole
+   into the pending bank. Each part of the pipeline then loads its own copy
+   from the pending bank as the frame reaches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Setting
+     - Loaded from the pending bank
+   * - W, H for the input counters and checks
+     - When the frame's ``TUSER`` pixel is taken
+   * - W, H for the output position, replication, ``tuser`` and ``tlast``
+     - When the frame's first output position (0, 0) is issued
+   * - ``SX``, ``SY``
+     - When the interpolator starts fetching the frame's first line
+   * - ``NOISE_OFFSET``, ``NOISE_SLOPE``, ``CORE_GAIN``, ``EDGE_SHIFT``, blend
+       table
+     - At each pipeline stage, when the frame's first position reaches it
+
+The result is one rule: every output pixel of a frame uses the staged set
+that was in force when the frame's ``TUSER`` pixel was taken. From the ring
+side, a frame that starts after ``COMMIT_PENDING`` has read 0 uses the new
+set, and a frame that starts while it is 1 uses the old set or the new one,
+always whole.
+
+Legal values. A committed set outside these ranges is not supported, and the
+block does not check it:
+
+* W from 64 to 4,096 and a multiple of 4, H from 16 to 4,096.
+* ``SX`` and ``SY`` from 4 to 8, with the frame inside the 17 x 13 node grid:
+  W at most 16 x 2^SX and H at most 12 x 2^SY. A 3,840 x 2,160 frame needs
+  ``SX`` = ``SY`` = 8, and H is at most 3,072 at ``SY`` = 8.
+* ``EDGE_SHIFT`` from 0 to 11, blend entries from 0 to 127 (64 keeps the
+  detail whole).
+
+Field grid
+----------
+
+Node (r, c), with r from 0 to 12 and c from 0 to 16, holds 25 signed
+coefficients from -511 to 511 (-512 is not allowed). Its 250-bit vector holds
+tap t in bits 10t+9 to 10t, and tap t = 5 (dy + 2) + (dx + 2) weighs the
+pixel at (y+dy, x+dx). The node lives in macro r mod 2 at words 2 ((r >> 1) x
+17 + c) and that plus 1. Word 0 holds bits 127:0 of the vector and word 1
+bits 249:128, with its bits 127:122 sent as 0. A frame reads node columns 0
+to ((W-1) >> SX) + 1 and node rows 0 to ((H-1) >> SY) + 1. A coefficient of
+256 on the centre tap alone passes the input unchanged.
+
+``GRID_WRITE`` writes one word. WADDR is WADDR_HI x 256 + WADDR_LO. Bit 8
+selects the odd-row macro, bits 7:0 the word, and bits 15:9 must be 0. A word
+above 237 in the even macro or above 203 in the odd one is ``BAD_ADDRESS``.
+Only one grid write is outstanding at a time. The core writes the word in the
+first cycle in which the interpolator does not read that macro, and
+``GRID_PENDING`` falls after the write. There is no grid read command. The
+grid is checked through the output.
+
+Memory test
+-----------
+
+Writing 1 to ``CONTROL.BIST_START`` requests a test. The core starts it when
+no frame is in flight, that is, when the last output of the previous frame
+has been issued and no ``TUSER`` pixel has been taken since. While the test
+is requested or running, no frame starts. All 14 macros are tested in
+parallel over their 256 words with all-0 and all-1 words, by March C-, whose
+six elements are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and down
+r0. That is 2,560 operations, one a cycle, so a test takes about 2,570
+``core_clk`` cycles.
+When it ends, ``BIST_DONE`` and ``BIST_RESULT`` are set together, and
+``BIST_PENDING`` falls.
+
+``BIST_RESULT`` bit 3b + s belongs to line-buffer bank b slice s (bits 0 to
+11), bit 12 to the even grid macro and bit 13 to the odd one. A bit is 1 if
+any compare in that macro failed.
+
+The test overwrites the line buffer and the grid. A passing test leaves every
+word 0, so every coefficient is 0 until the grid is loaded again. The line
+buffer needs nothing. A grid write that arrives during the test is written
+after it ends. The test runs only in functional use, since ``test_mode``
+holds every macro disabled.
+
+Resets
+------
+
+The two domains are reset apart, by ``core_rst_n`` and ``ring_rst_n``. The
+same rules hold for both:
+
+* A low pulse of any length resets the domain, so a glitch on a reset port is
+  a reset.
+* The domain enters reset at the first rising edge of its clock after the
+  port falls. A transfer at that edge still completes, because the domain's
+  logic is not yet in reset there, and no transfer completes at a later edge
+  until the reset ends.
+* The domain leaves reset at the third rising edge after the port rises, and
+  its logic acts normally from the fourth. It is in reset for at least two
+  cycles, however short the pulse.
+* The other domain catches the same port on its own clock, so a pulse
+  shorter than its clock period is never missed. A clock that is stopped
+  catches the pulse when it starts again.
+* With ``test_mode`` at 1 the port drives the domain's reset directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * -
+     - Core reset alone
+     - Ring reset alone
+   * - Ports
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge
+       after the port falls. ``s_axis_tready`` stays low after the reset until
+       a configuration has arrived
+     - ``ring_out_valid`` is low from the first edge after the port falls.
+       Bytes received in reset are neither acted on nor forwarded
+   * - Cleared
+     - The frame in flight and every pending output (the FIFO is emptied),
+       the stream and line state, a grid write or BIST in progress, the
+       core side of every crossing, and the core's configured flag
+     - The ring node's parser and output register, ``STATUS`` (every bit,
+       ``CONFIGURED`` included), ``BIST_RESULT``, and the ring side of every
+       request
+   * - Kept
+     - The whole ring domain, the SRAM contents (apart from what a stopped
+       test overwrote), and the staged set and pending bank (unused until a
+       new set arrives)
+     - The working registers, the committed copy, the staged grid word and
+       its address, and the whole core domain. Frames continue with the
+       core's own copies
+   * - Afterwards
+     - If ``CONFIGURED`` is 1 the ring side sends the committed set again
+       (``COMMIT_PENDING`` is 1 meanwhile). The input then accepts and drops
+       pixels until a ``TUSER`` pixel
+     - ``CONFIGURED`` is 0 until the next ``COMMIT``. A later core reset
+       therefore waits for a ``COMMIT`` before it accepts pixels
+
+A core reset cuts the output frame in flight. The downstream stage sees a
+frame without its last pixels, and the pixel that was offered at the reset is
+withdrawn without a transfer.
+
+First access after a reset:
+
+* Core. A pixel offered from the first cycle after the reset is held by
+  ``s_axis_tready`` until the configuration has arrived, which takes at most
+  6 ``ring_clk`` periods plus 6 ``core_clk`` periods after ``core_rst_n``
+  rises when the ring domain holds a committed set and is out of reset. The
+  pixel is then transferred, and dropped unless it carries ``TUSER``.
+* Ring. A frame may start in the first cycle after the reset, with its byte
+  0 sampled at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises,
+  provided that ``ring_in_valid`` was low in the cycle before. The rest of a
+  frame that was in progress when the reset ended is neither acted on nor
+  forwarded, so the next node never sees a cut frame as a new one.
+
+Requests that cross a reset of the other domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Request
+     - Core reset
+     - Ring reset
+   * - ``COMMIT``
+     - If sent and not yet acknowledged it is abandoned and ``LOST`` is set.
+       The committed set is sent again once the core leaves reset. A
+       ``COMMIT`` made while the core is in reset waits and is sent then
+     - The core has taken the set or not, always whole.
+       ``COMMIT_PENDING`` is cleared
+   * - ``GRID_WRITE``
+     - If sent and not yet acknowledged it is abandoned and ``LOST`` is set.
+       The word was written whole or not at all. A grid write made while the
+       core is in reset waits and is sent then
+     - The word is written whole or not at all, and never to another
+       address, since the staged word and address have no reset.
+       ``GRID_PENDING`` is cleared
+   * - ``BIST_START``
+     - If sent it is abandoned and ``LOST`` is set. A test that was running
+       stops, leaving the line buffer and grid partly overwritten. A request
+       made while the core is in reset waits and is sent then
+     - The test runs or not. A test that ends after the ring reset reports
+       its result. ``BIST_PENDING`` is cleared
+   * - Status (core to ring)
+     - Errors of the dropped frame that were not yet sent are lost
+     - An update in flight is dropped, and ``LOST`` is set by the next
+       update
+
+After a reset of either domain that may have cut a request, software reads
+``STATUS`` and repeats the request. A grid that may hold a cut test pattern is
+loaded again.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - Grid write and interpolator read of one macro in one cycle
+     - The read wins. The write is made in the first cycle in which the
+       interpolator does not read that macro, so a read and a write of one
+       word never share a cycle. Every read after the write cycle returns the
+       new word
+   * - Grid write during a frame
+     - Allowed, and the order is free. Lines whose read of the word came
+       before the write use the old word, later ones the new. A frame that
+       must use one grid throughout is preceded by its writes while no frame
+       is in flight
+   * - Grid write during BIST
+     - Written after the test ends
+   * - Register write during a frame
+     - Changes the working register only, with no effect until ``COMMIT``
+   * - ``COMMIT`` during a frame
+     - No effect on a frame that has started. Applies from the next start of
+       frame
+   * - ``COMMIT`` taken by the core in the cycle of a start of frame
+     - The frame keeps the previous set, and the new set applies from the
+       next frame
+   * - Size change between frames
+     - The new frame's ``TUSER`` pixel waits, with ``s_axis_tready`` low,
+       until the previous frame's last output has been issued. The pixel may
+       be transferred and held inside during the wait. Every output of the
+       previous frame keeps the old size
+   * - ``BIST_START`` while pixels stream
+     - The frame in flight completes normally. The test starts when its last
+       output has been issued, and the next start of frame waits until the
+       test ends
+   * - ``BIST_START`` and a ``TUSER`` pixel in one cycle
+     - The frame wins and the test waits for its last output
+   * - Two ``COMMIT``, two ``GRID_WRITE`` or two ``BIST_START``
+     - The second, while the first is pending, gets ``BUSY`` and has no
+       effect. A ``CONTROL`` write with both bits acts on each bit alone and
+       answers ``BUSY`` if either was refused
+   * - Two ``REG_WRITE`` to one register
+     - Applied in ring order, the last one wins
+   * - ``REG_READ`` of ``STATUS`` and a status update in one cycle
+     - The read returns the value before or after the update, both bytes
+       from one sample
+   * - Status event and a W1C write of the same bit in one cycle
+     - The bit stays set
+
+Datapath arithmetic
+-------------------
+
+The reference model implements exactly the arithmetic below. Pixels p are
+unsigned 12-bit, and p_t is the window pixel of tap t. Output positions are (y, x) with 0 <= y < H and 0 <= x < W.
+The window pixel at (y+dy, x+dx), dy and dx from -2 to 2, is taken with the
+row index clamped to 0..H-1 and the column index to 0..W-1. ``>>`` is an
+arithmetic shift (floor) and every other operation is exact unless stated.
+
+Coefficient interpolation, for each tap t, with C[r][c][t] the grid
+coefficients, sx = ``SX`` and sy = ``SY``::
+
+   ry = y >> sy        fy = y & (2^sy - 1)
+   Vt[c] = (C[ry][c][t] * (2^sy - fy) + C[ry+1][c][t] * fy) << (10 - sy)
+   cx = x >> sx        fx = x & (2^sx - 1)
+   D   = Vt[cx+1] - Vt[cx]
+   inc = (D + 2^(sx+3)) >> (sx + 4)
+   if fx mod 16 == 0:
+       K   = (Vt[cx] << 4) + (fx / 16) * (D << (8 - sx))
+       acc = (K + 2^7) >> 8
+   else:
+       acc = acc(y, x-1) + inc          16-bit two's complement
+   coef[t] = acc >> 4                   signed 12-bit, 2 fraction bits
+
+Vt has 10 fraction bits and K 14, both exact. acc is the 16-bit register that
+steps once a pixel, with 6 fraction bits. Its error against exact bilinear
+interpolation is at most 1/2 (reload) + 15 x 1/2 (increments) units of 2^-6,
+which is 1/8 LSB of a coefficient.
+
+Multiply array. With ``TAPS`` = 25 every tap is used. With 21 the corner taps
+0, 4, 20 and 24 are left out::
+
+   F = clamp((sum over t of p_t * coef[t] + 512) >> 10, 0, 4095)
+
+Noise control, over the inner 3x3 (dy and dx from -1 to 1) of the same
+window::
+
+   S = sum p          Q = sum p^2          V = 9 * Q - S * S
+   N = NOISE_OFFSET + ((NOISE_SLOPE * S) >> 2)
+   T = (CORE_GAIN * N) >> 4
+   cored = V < T
+   E = max(|p(y, x+1) - p(y, x-1)|, |p(y+1, x) - p(y-1, x)|)
+   w = BLEND[min(15, E >> EDGE_SHIFT)]            7-bit, 0..127
+   d = 0 if cored else F - p(y, x)                signed 13-bit
+   out = clamp(p(y, x) + ((d * w + 32) >> 6), 0, 4095)
+
+V is 81 times the local variance and N is 81 times the noise variance
+(offset plus slope times the local mean). All comparisons are between
+non-negative integers.

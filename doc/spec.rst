@@ -1,0 +1,657 @@
+Kazoo-DBL specification
+=======================
+
+Kazoo-DBL removes spatially varying lens blur from the luma of one ISP pixel
+pipe. Each output pixel is a weighted sum of the 5x5 input pixels around it,
+with weights that change smoothly across the frame. The weights are
+interpolated from a grid of inverse kernels that is solved offline for each
+camera module from chart captures and loaded over the register ring. Because
+the kernels are measured, they carry the decentering and assembly asymmetry
+that a radial lens model misses. A noise stage then keeps the filter from
+sharpening flat, noisy areas and pulls the result back toward the input at
+strong edges.
+
+The block is one flat hardened level, ``kazoo_dbl``, in ASAP7. It runs at
+1.1 GHz (909 ps) and takes one pixel per cycle, which is 1.1 Gpixel/s and
+covers 4K at 120 frames/s. It holds about 50,000 placed cells and 14 SRAM
+macros. The chip carries two copies, one per pixel pipe. Chroma does not pass
+through the block. It is delayed outside by a fixed amount, and the luma
+latency must never exceed that delay.
+
+This document is the plan of the block: its units, budgets, floorplan and
+clocking. Ports, registers, frame formats, reset behaviour and the exact
+arithmetic are specified in the Kazoo-DBL interface, and the chip-level rules
+in the Kazoo-DBL integration notes. The figures here are derived from the
+unit estimates below and are not measurements. RTL freeze has not been
+declared, so the outline is an estimate that will be fixed from the first
+routed design. Each run that measures a figure is recorded in runs/.
+
+Data flow
+---------
+
+Pixels enter on the west edge, pass through the line buffer and the 5x5
+window, are multiplied by 25 interpolated coefficients and summed, are cored
+and blended, and leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_stream_in``
+     - ``kdb_stream_in``
+     - AXI4-Stream input register, x and y counters, frame checks, fill and drop
+   * - ``u_line_timing``
+     - ``kdb_line_timing``
+     - Output position, issue of one position a cycle, input hold
+   * - ``u_line_buffer``
+     - ``kdb_line_buffer``
+     - Four stored rows in twelve 256x64 macros, BIST port mux
+   * - ``u_window``
+     - ``kdb_window``
+     - 5x5 pixel registers with edge replication
+   * - ``u_grid_store``
+     - ``kdb_grid_store``
+     - Grid nodes in two 256x128 macros, grid writes, BIST port mux
+   * - ``u_coef_interp``
+     - ``kdb_coef_interp``
+     - 25 coefficients a pixel, stepped by one 16-bit add
+   * - ``u_mult_array``
+     - ``kdb_mult_array``
+     - 25 products, one carry-save tree, rounding and clamp
+   * - ``u_noise_ctrl``
+     - ``kdb_noise_ctrl``
+     - 3x3 statistics, coring, edge measure and blend
+   * - ``u_stream_out``
+     - ``kdb_stream_out``
+     - 16-entry output FIFO and AXI4-Stream output
+   * - ``u_ring_node``
+     - ``kdb_ring_node``
+     - Ring frame parser and byte forwarding, on ``ring_clk``
+   * - ``u_regs``
+     - ``kdb_regs``
+     - Register file, committed configuration, staged grid word
+   * - ``u_cdc``
+     - ``kdb_cdc``
+     - Ring to core crossings, staged set and pending bank
+   * - ``u_mbist``
+     - ``kdb_mbist``
+     - March C- test of all 14 macros at core speed
+   * - ``u_core_rst_sync`` and three more
+     - ``kdb_reset_sync``
+     - Each reset caught in its own domain and in the other one
+
+Only the wrappers ``kdb_sram_256x64``, ``kdb_sram_256x128``,
+``kdb_clock_gate``, ``kdb_sync`` and ``kdb_reset_sync`` instantiate kit cells
+or macros.
+
+Line buffer
+  Four rows are stored in four banks of three ``fakeram_256x64`` macros. A bank
+  word is 192 bits and holds four columns of four rows of 12-bit pixels.
+  Column group ``g = x / 4`` lives in bank ``g mod 4`` at address ``g / 4``, so
+  4,096 columns fill the 1,024 words exactly. The macros have no write mask,
+  so the input side reads a group's word and writes it back with the oldest
+  row replaced by the new one. The output side reads the words that the
+  window needs, and in steady streaming the input's read serves both sides.
+
+Window
+  The window registers shift, and the line buffer is read, at the output
+  position kept by ``u_line_timing``, not at the input. The two trailing
+  columns of a line and the two trailing rows of a frame therefore run with
+  no input behind them. Replication muxes supply rows -2, -1, H and H+1 and
+  columns -2, -1, W and W+1. The live pixel (y+2, x+2) comes straight from
+  the input register.
+
+Field grid and interpolator
+  Up to 17 x 13 nodes of 25 signed 10-bit coefficients are held in two
+  ``fakeram_256x128`` macros, even node rows in one and odd node rows in the
+  other. A node takes two words, so the even macro uses 7 x 17 x 2 = 238 words
+  and the odd one 6 x 17 x 2 = 204. Node spacing is 2^SX by 2^SY pixels, SX and
+  SY from 4 to 8. At each node column the interpolator reads two words from
+  each macro, blends the two node rows for the current line and derives 25
+  per-pixel increments. Each pixel then steps all 25 coefficients by one
+  16-bit add, which with its register takes exactly one cycle because every
+  pixel's coefficients follow from the last. A 16-bit accumulator keeps only
+  6 fraction bits below a 10-bit coefficient, so a truncated increment would
+  drift by up to 4 LSB within a segment at spacing 256. The increments are
+  therefore rounded, and every 16 pixels the accumulators reload an exact
+  value. The error is then at most 1/8 LSB against exact bilinear
+  interpolation.
+
+Multiply array
+  25 products of a 12-bit pixel and a 12-bit signed coefficient feed one
+  carry-save tree, followed by rounding and a clamp to 12 bits. The tap count
+  is the parameter ``TAPS``, 25 or 21 (corners dropped). We plan 25.
+
+Noise control
+  The 3x3 local mean and variance of the input decide whether the detail
+  (filtered minus input) is cored to zero, against a noise estimate that is a
+  programmed offset plus a programmed slope times the local mean. An edge
+  measure indexes a 16-entry table of blend weights that pulls the result
+  back toward the input.
+
+Output and credits
+  The datapath never stalls. Every output position, from a real input or a
+  trailing one, takes one FIFO credit when it is issued, so backpressure on
+  the east edge stops the output position and not a pipeline-wide enable.
+  The FIFO head is the output register.
+
+Line timing
+  An output position is issued when the input it needs has arrived (or is
+  replicated) and a credit is free. The input is held off only when its next
+  word write would overwrite a row that a pending output still needs, which
+  can happen only after the output has been held by backpressure.
+
+Control
+  The register ring node runs on ``ring_clk``. The register file, the
+  committed configuration and the staged grid word stay in that domain. Every
+  crossing into the core is a four-phase request and acknowledge through
+  ``kdb_sync``, with the data held in registers that have no reset. The
+  configuration passes from the working registers to a committed copy
+  (ring), a staged set (core) and a pending bank loaded at the input's start
+  of frame, from which each pipeline stage loads its own copy as the frame
+  reaches it. Kazoo-DBL interface, section Configuration, gives the rules.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``core_clk``
+     - 0.909 ns
+     - Pixel path, datapath, memories, BIST, core side of the crossings
+   * - ``ring_clk``
+     - 5.0 ns
+     - Ring node, registers, committed copy, staged grid word, ring side of the crossings
+
+The two clocks are asynchronous. In the ``shift`` mode both ports carry the
+tester's 10 ns scan clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``core_clk`` 0.909 ns, ``ring_clk`` 5.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``u_mbist`` ``bist_select`` 0
+   * - ``shift``
+     - both 10.0 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``bist``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_select`` 1
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty
+is 27 ps for setup and 8 ps for hold in every mode. Derates are 5% early and
+late on cells and nets, and 10% on the SRAMs, whose timing views are typical
+only. Timing through the SRAMs is therefore an estimate.
+
+Timing exceptions, each with its reason in the constraints:
+
+* Crossings between ``core_clk`` and ``ring_clk`` keep a bound of one core
+  period (``set_max_delay -ignore_clock_latency 0.909`` with
+  ``set_false_path -hold``). The data behind every request is held from
+  before the request rises until the acknowledge falls, and the receiver
+  samples it at least two of its own cycles after the request, so one core
+  period leaves a full cycle of margin at the faster side.
+* The reset ports are asynchronous inputs to the reset synchronizers and get
+  the same bound. Their release is retimed by two flops, and the third flop
+  that drives the domain is an ordinary timed path.
+* ``test_mode`` and ``scan_en`` are held by case analysis in ``func`` and
+  ``bist``, and ``bist_select`` selects the SRAM port muxes for each mode.
+  No multicycle path is used.
+
+Each domain has one reset port, caught by ``kdb_reset_sync``. Its first two
+flops clear asynchronously, so a low pulse of any length is caught, and its
+third flop is plain, so the domain enters reset at the first clock edge after
+the port falls and leaves it three edges after the port rises. Every other
+flop resets synchronously from that registered reset, or has no reset (ASAP7
+has no scan flop with an asynchronous reset). ``s_axis_tready``,
+``m_axis_tvalid`` and ``ring_out_valid`` are registers forced low by the same
+registered reset, so no path runs from a reset port to a handshake output.
+Each domain also catches the other domain's reset port with a
+``kdb_reset_sync`` on its own clock, so that a core reset shorter than a ring
+period is still seen by the ring side. In ``test_mode`` the port drives the
+domain directly. What each reset keeps and clears is given in the Kazoo-DBL
+interface, section Resets.
+
+Latency and throughput
+----------------------
+
+Output pixel (y, x) needs input (y+2, x+2). An output position is issued
+(cycle P0) in the cycle that starts with the handshake of that input, and the
+output register is loaded seven edges later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Register stage
+     - Cycles
+   * - Input register, which is also the window's live column
+     - 1
+   * - Multiply, adder tree, rounding and clamp (e1 to e4)
+     - 4
+   * - Coring decision and detail (e5)
+     - 1
+   * - Edge table and blend (e6)
+     - 1
+   * - FIFO head as output register (e7)
+     - 1
+   * - Input (y+2, x+2) handshake to output (y, x) handshake
+     - 8
+
+The 3x3 statistics and the edge measure do not use column x+2, so they start
+a pixel earlier, beside the multiply array, and register their results by
+e4.
+
+Let L be the input line period in cycles and k the number of cycles between
+pixels within a line. Input (y+2, x+2) arrives 2L + 2k cycles after input
+(y, x), so the latency is 2L + 2k + 8 with ``m_axis_tready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 16 16 12
+
+   * - Load
+     - Input (y+2, x+2) after (y, x)
+     - Latency
+     - Bound
+     - Margin
+   * - Full load, k = 1
+     - 2L + 2
+     - 2L + 10
+     - 2L + 16
+     - 6
+   * - Partial load (4K30), k = 4
+     - 2L + 8
+     - 2L + 16
+     - 2L + 16
+     - 0
+
+The partial-load case has no margin. Any register stage added between the
+input register and the output register breaks the bound, so the stage count
+is fixed at 8. For k above 4 the bound becomes 2L + 2k + 8, because output
+(y, x) cannot leave before input (y+2, x+2) has arrived.
+
+The last two columns of line y are issued one and two cycles after input
+(y+2, W-1), so their latency is at most 2L + k + 9, within the bound. The trailing rows of
+a frame are issued one position a cycle as soon as the frame's last pixel is
+in. Output (H-1, x) is issued at most (W-1-x)k + W + x + 3 cycles after input
+(H-1, x), so its latency is at most Wk + W + 10, which is below 2L + 10
+because L is at least Wk.
+
+The credit loop sets the FIFO depth. A credit taken at issue is returned at
+the output handshake, 8 cycles later at the earliest, and can be used again
+one cycle after that, so 9 credits sustain one issue a cycle. We hold 16
+credits and 16 FIFO entries. The spare 7 let the downstream stage hold each
+output for up to 7 cycles at full rate without slowing the stream (waiting
+for its chroma takes 6). Because every issued position owns an entry, the
+FIFO can never overflow when ``m_axis_tready`` falls.
+
+Throughput is one pixel per cycle, with no bubble at line or frame
+boundaries, for frames of a fixed size. A frame that changes the size waits
+at the input until the previous frame's last output has been issued. The
+workload run prints ``FIGURE pixels_per_kcycle N``, the input pixels accepted
+per 1,000 cycles while the source offers data and the sink is ready. The
+limit is 1,000.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 8 20 28
+
+   * - Group
+     - Macro
+     - Count
+     - Word
+     - Enable duty at full rate
+   * - Line buffer banks 0 to 3
+     - ``fakeram_256x64``
+     - 12
+     - 3 x 64 bits a bank
+     - 12.5% streaming, 18.75% at most
+   * - Grid, even and odd node rows
+     - ``fakeram_256x128``
+     - 2
+     - 128 bits, two a node
+     - 2 (W / 2^SX + 1) reads a line, 15.6% at most
+
+Line-buffer duty. A bank holds every fourth column group, so at one pixel a
+cycle it is addressed once every 16 cycles. In steady streaming it sees one
+read, shared by both sides, and one write, which is 2 accesses in 16 cycles
+or 12.5%. When the input and output positions run apart (trailing rows with
+the next frame arriving, or backpressure) the output side needs a read of its
+own, so a bank sees at most 3 accesses in 16 cycles, which is 18.75%. The
+three macros of a bank are enabled together. The limit of 50% for any
+line-buffer macro at full rate therefore has 31 points of margin.
+
+Grid duty. A line reads node columns 0 to W / 2^SX (rounded up), which is
+W / 2^SX + 1 columns, and each column takes two words from each macro, so each grid macro
+is read 2 (W / 2^SX + 1) times a line. The largest ratio is at the smallest
+frame and spacing: W = 64 and SX = 4 give 10 reads in a 64-cycle line, which
+is 15.6%. A 3,840-pixel line at SX = 8 gives 32 reads, under 1%. Grid writes
+add one access per written word.
+
+No SRAM is enabled while no pixel is in flight, so none is enabled at idle.
+
+The kit's SRAM model ORs a write into the old word and reads unknown data
+when disabled. The testbench uses the project's own macro models, with
+ordinary writes and a fault option for the BIST runs, and the design
+registers read data in the cycle after each read. In ``test_mode`` the
+wrappers hold every macro disabled.
+
+Floorplan
+---------
+
+The outline is a 3:2 landscape rectangle at 54% utilization, counted as
+placed standard cells (taps included, fill and decap excluded) plus macros
+over the core area. The macros take 12 x 16.72 x 42 + 2 x 16.72 x 84 =
+11,235 um2. With our estimate of 7,000 um2 of cells after the clock tree, the
+core needs (7,000 + 11,235) / 0.54 = 33,770 um2, which is about 225 x 150 um.
+The outline will be fixed at RTL freeze from the cell area of the first
+routed design, and RTL freeze has not been declared yet. The figures below
+use 225 x 150 um, and the floorplan script computes every position from the
+die that it builds.
+
+::
+
+   north: core_clk  core_rst_n  ring_*  scan_*  test_mode
+   +--------------------------------------------------------------+
+   | LB LB ch | LB LB ch | LB LB ch |   ring, registers, BIST      |
+   |----------+----------+----------+--------+---------------------|
+   | in   window     [keep-out]   multiply array | interp | noise out|
+   |----------+----------+----------+  GE ch GO  |                   |
+   | LB LB ch | LB LB ch | LB LB ch |            |                   |
+   +--------------------------------------------------------------+
+   west: s_axis_*                                    east: m_axis_*
+
+Macros
+  The ``fakeram`` macros have all signal pins on one long side on M4, so only
+  R0, MY, MX and R180 are used, never a 90 degree turn. Line-buffer macros
+  (16.72 x 42 um) stand in three facing pairs along the north edge and three
+  along the south edge of the western part. A pair is 16.72 + 12 + 16.72 =
+  45.44 um wide, so the three pairs take 136.32 um from the west core edge.
+  The western macro of a pair is mirrored so that both face the 12 um pin
+  channel, and the north row is flipped. The grid macros (16.72 x 84 um)
+  stand as a facing pair on the south edge east of the line buffer, x 136.3
+  to 181.8 on the estimate, and reach 42 um into the band between the macro
+  rows.
+
+Channels
+  Rows under 14 um beside a macro get no taps, so every pin channel carries a
+  placement blockage. Channel buffers stand at the channel mouths in the band.
+
+Band and regions
+  The band between the line-buffer rows is y 42 to 108 (66 um high). The
+  input stage, the window and the line-buffer control sit at its west end,
+  the interpolator north of the grid pair, noise control and the output stage
+  at the east edge, and the ring, registers and BIST in the north-east
+  corner. No region is fenced except the channels and the keep-out.
+
+.. list-table:: Cell area against free area, on the 225 x 150 um estimate
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Free area (um2)
+     - Cells (um2)
+     - Density
+   * - Band west of the keep-out (x 0 to 66.75)
+     - 4,400
+     - 1,000
+     - 23%
+   * - Band from the keep-out to the grid pair, keep-out excluded
+     - 4,000
+     - 3,100
+     - 78%
+   * - Above the grid pair and the east strip
+     - 5,700
+     - 2,100
+     - 37%
+   * - North-east control corner
+     - 3,700
+     - 800
+     - 22%
+
+Cell areas are the unit estimates of section Size scaled to 7,000 um2. The
+multiply array alone needs about 3,100 um2, so it cannot sit east of the
+keep-out only. We let the placer spread it across the band on both sides of
+the keep-out and north of it, and we check the density there at the first
+placement.
+
+Keep-out
+  The thermal sensor and process monitor site is 24 x 24 um, centred 35% of
+  the die width in from the west edge and 40% of its height up from the
+  south. On the estimate that is x 66.75 to 90.75 and y 48 to 72, widened by
+  the floorplan to whole rows and sites. It carries a hard placement blockage
+  and routing blockages on M1 to M4, and rows and rails stop at its edges. The
+  middle south channel (x 62.2 to 74.2) opens at y 42, 6 um below it, so the
+  buffers of that channel mouth are placed in the strip below the keep-out or
+  west of it, never inside it. The window-to-multiplier buses pass over the
+  keep-out on M5 to M7 or through the 36 um passage north of it (y 72 to
+  108).
+
+Pins
+  ``s_axis_*`` on the west edge and ``m_axis_*`` on the east edge, both within
+  the band (y 42 to 108). Clocks, resets, ring and test ports on the north
+  edge east of the line buffer. The scan ports of each core chain stand above
+  the strip of the die that the chain covers.
+
+Layers
+  Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR budget
+------------------------
+
+M1 and M2 rails follow the rows and stop at the keep-out. M5 and M6 straps
+cover the die, and the M5 straps drop onto the macros' M4 supply bars. Sparse
+M7 straps join M6 to a full M8 and M9 mesh over the whole die.
+
+Bumps stand on a 50 um grid whose origin is 25 um in from the die's south-west
+corner, VDD and VSS in a checkerboard. The bump at (25, 25) is VDD. The IR
+analysis assumes a 16 um square pad centred on each bump, counts only bumps
+whose pad lies wholly over the die, and feeds each net through the M9 straps
+of that net under its pads. The M9 straps of one net must therefore repeat
+at 16 um or less, so that every pad covers at least one of them.
+
+.. list-table:: Bumps on the 225 x 150 um estimate
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Row (y)
+     - VDD (x)
+     - VSS (x)
+   * - 25
+     - 25, 125
+     - 75, 175
+   * - 75
+     - 75, 175
+     - 25, 125
+   * - 125
+     - 25, 125
+     - 75, 175
+
+The pad of the VDD bump at (75, 75) overlaps the keep-out between y 67 and
+72. That is allowed, because the keep-out bars only M1 to M4.
+
+Static drop must be at most 3% a rail at 1.25 times full-load power. Static
+drop scales with current, so the limit at the workload's own power is
+3% / 1.25 = 2.4% a rail, which is 15.1 mV of the 0.63 V supply at SS. The
+sign-off IR check is held to 2.4%. The block's drop adds to the chip's, so
+the chip plans its own share on top of this (Kazoo-DBL integration notes,
+section Power and IR).
+
+SRAM power in the IR analysis is 2.0 mW for each 256x64 and 3.0 mW for each
+256x128 when enabled every cycle, scaled by the enable duty that the power
+script counts in the same simulation. At full rate the line buffer then adds
+12 x 2.0 x 0.125 = 3.0 mW streaming and 4.5 mW at 18.75%. The grid adds at
+most 2 x 3.0 x 0.156 = 0.94 mW.
+
+Clock tree
+----------
+
+``core_clk`` enters on the north edge and drives one tree. The clock gates are
+placed high in the tree, one per pipeline stage group and one per SRAM bank,
+with enables registered a cycle ahead so that the gate's enable path is never
+the critical one. The input register cannot know its enable a cycle ahead, so
+it stays ungated. The SRAM clock pins hang on the same branches as their read
+registers, which roughly halves the hold buffers on the 1,164 SRAM inputs.
+Registers on port paths (the ``s_axis_*`` and ``m_axis_*`` registers) must lie
+within 30 ps of the mean clock arrival, because the port budgets count from
+that mean. ``ring_clk`` drives a small tree in the north-east corner. The
+synchronizers of each crossing stand beside the receiving logic.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Synthesized cells (estimate)
+   * - Multiply array, 25 taps
+     - 20,000
+   * - Coefficient interpolator
+     - 7,000
+   * - Line-buffer control and window
+     - 5,000
+   * - Noise control
+     - 6,000
+   * - Stream input, output and line timing
+     - 2,000
+   * - Ring node, registers and crossings
+     - 3,000
+   * - BIST
+     - 2,000
+   * - Total
+     - 45,000
+
+Scan, the clock tree and hold repair may add up to 9,000 cells, most of them
+hold buffers on the SRAM inputs, so 25 taps may place near 54,000 cells.
+Cells are counted at the first synthesis and again at the first placement,
+and ``TAPS`` is then set to the value (21 or 25) that comes nearest 50,000
+placed cells. The counts are recorded in runs/.
+
+Threshold voltages: SLVT cells are at most 28% of the placed standard cells,
+counted without tap, fill and decap cells. LVT cells are unrestricted.
+
+Power
+-----
+
+Power is measured at SS on the final routed netlist with extracted
+parasitics, with activity from the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Workload
+     - Definition and activity
+     - Target
+   * - Full load
+     - Continuous high-detail content with every tap nonzero (``test=workload``)
+     - Reference
+   * - Partial load
+     - Every fourth cycle valid (``test=partial``)
+     - Standard cells at most 40% of full load
+   * - Idle
+     - Core clock running from a frame's last output to the next start of frame
+       (the vertical blank in ``test=blanking``)
+     - Standard cells at most 15% of full load, no SRAM enabled
+
+A frame's last output leaves at most two line periods and 16 cycles after
+its last input, and the trailing rows before it use the line buffer. Idle therefore
+starts there, not at the frame's last input.
+
+Both targets rest on the share A of full-load power that does not follow the
+pixel rate: the clock trunk up to the gates, the input register, the frame
+counters, the ring domain and all leakage. Idle power is about A, so A must
+stay below 15%. At partial load the gated logic ticks one cycle in four, so
+partial power is about A + 0.25 (1 - A), which is 36% at A = 15%. Leakage at
+100 C counts in A, which is one reason for the SLVT limit.
+
+No line-buffer macro may be enabled on more than half the cycles at full
+rate. SRAM enable duty is counted from the same simulations as the power.
+
+Test
+----
+
+* Full scan with 8 chains: chains 0 to 6 on ``core_clk`` and chain 7 on
+  ``ring_clk``, so no chain crosses a domain and no lockup latch is needed.
+  Flops are swapped for scan flops after the floorplan and stitched by
+  location after a first global placement. No chain begins or ends on a
+  synchronizer's first stage or a reset synchronizer.
+* The first two flops of each reset synchronizer clear asynchronously, and
+  the kit has no scan flop of that kind, so those 8 flops are not scanned.
+* ``test_mode`` is 1 for the whole scan test. It bypasses the reset
+  synchronizers and holds every SRAM disabled. Every clock gate takes
+  ``scan_en`` as its test enable.
+* ``kdb_mbist`` runs March C- on all 14 macros at core speed when the ring sets
+  its start bit, and reports done and one fail bit a macro (Kazoo-DBL
+  interface, section Memory test). BIST overwrites the line buffer and the
+  grid.
+
+Verification
+------------
+
+The reference model implements the arithmetic and the stream rules of the
+Kazoo-DBL interface bit for bit, and its own test (``python3
+model/test_model.py``) checks the interpolation at every spacing against
+exact bilinear values. The top-level testbench is self-checking against the
+model and is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Stimulus and checks
+   * - ``workload``
+     - Full-rate high-detail frames, every tap nonzero. Per-pixel latency,
+       throughput figure, activity for power
+   * - ``partial``
+     - One pixel in four. Per-pixel latency at the bound
+   * - ``blanking``
+     - Long and zero vertical blank, start of frame after a long blank
+   * - ``backpressure``
+     - Long ``m_axis_tready`` stalls, also during the trailing rows with no
+       vertical blank. No pixel lost or repeated
+   * - ``frames``
+     - Back-to-back frames with new noise settings and table each frame, a
+       width change, commits between a start of frame and its first output,
+       a start of frame during the trailing rows
+   * - ``resets``
+     - Each reset alone in mid-traffic, between clock edges, shorter than a
+       period of the other clock, during a commit, a grid write and a BIST
+       start, and an access in the first cycle after each reset
+   * - ``wide``
+     - 4,096-pixel lines at SX = 8
+   * - ``bist``
+     - BIST at idle and requested while pixels stream, grid reloaded after it
+   * - ``bist_fault``
+     - BIST with a fault injected into the last macro tested
+   * - ``errors``
+     - Short and long lines, a frame one line short, early and missing start
+       of frame
+   * - ``flat256``
+     - Flat field at spacing 256 on both axes
+   * - ``ring``
+     - Hop addressing, every command and response, BUSY, BAD_ADDRESS, unknown
+       commands, cut frames
+
+The findings of the plan review and the runs that cover them are listed in
+the Kazoo-DBL design review.
