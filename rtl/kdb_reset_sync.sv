@@ -27,6 +27,20 @@ module kdb_reset_sync (
     stage3 <= stage2;
   end
 
-  assign sync_rst_n = test_mode ? async_rst_n : stage3;
+  // Test bypass from kit cells, so that test_mode is a controlling input
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (test_mode_n),
+    .B2 (stage3),
+    .Y  (sync_rst_n)
+  );
 
 endmodule
