@@ -34,7 +34,21 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=blanking",
+      "+test=backpressure",
+      "+test=frames",
+      "+test=resets",
+      "+test=wide",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_grid_store.u_ram_odd",
+      "+test=errors",
+      "+test=flat256",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/kdb_model.py",
