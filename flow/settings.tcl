@@ -1,0 +1,134 @@
+# DESIGN AND FILES
+set design_name kazoo_dbl
+set design_dir   [expr {[info exists ::env(DESIGN_DIR)] ? $::env(DESIGN_DIR) : "build/kazoo_dbl"}]
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$design_dir/1_synth.v"}]
+set sdc_file     [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/kazoo_dbl_func.sdc"}]
+set thread_count 4                          ;# pinned so that runs repeat
+
+# KIT
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set lib_dir $platform_dir/lib/NLDM
+set vt_flavors {L SL}                       ;# LVT first: it gives the flops and taps
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x64 fakeram_256x128}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$macro.lef
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+# Setup is placed against the slow corner (SS, 0.63 V, 100 C).
+set slow_libs {}
+foreach vt $vt_flavors {
+  set flavor [dict get {L LVT SL SLVT R RVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+lappend slow_libs {*}$macro_libs
+
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# FLOORPLAN
+# The outline is a 3:2 landscape rectangle at 54% utilization, fixed at RTL
+# freeze. The macros take 12 x 16.72 x 42 + 2 x 16.72 x 84 = 11,235.84 um2.
+# Placement holds about 7,100 um2 of cells and taps. With the clock tree and
+# hold buffers at both corners, cells are estimated at 7,750 um2, so the core
+# needs (7,750 + 11,236) / 0.54 = 35,160 um2.
+#
+# The macros' M4 pins sit on M4 tracks (0.048 um pitch) only where an
+# unflipped macro stands on a multiple of 0.048 um and a flipped one 0.024 um
+# off it. A south margin of 2.16 um (8 rows) and a row count of 4 mod 8 give
+# both for macros flush with the south and north core edges. The side
+# margins are 1.08 um, and an exact 3:2 die then needs 7.5 n + 80 sites for n
+# rows. 564 rows and 4,310 sites give a core of 232.74 x 152.28 um
+# (35,442 um2) in a die of 234.90 x 156.60 um.
+set core_rows 564
+set core_sites [expr {int(7.5 * $core_rows + 80)}]
+set core_margin_x 1.08
+set core_margin_y 2.16
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set target_utilization 54.0                 ;# percent, cells with taps plus macros over the core
+set utilization_tolerance 3.0               ;# percent, until the outline is frozen
+
+# Line-buffer macros stand in three facing pairs along the north and south
+# edges. A pair is 16.72 + 12 + 16.72 = 45.44 um wide, so the three pairs
+# take 136.32 um from the west core edge. The grid pair follows on the
+# south edge, back to back with the last line-buffer macro.
+set macro_channel 12.0                      ;# pin channel inside a facing pair
+set line_buffer_pairs 3
+set row_halo 0.54                          ;# rows kept this far from every macro edge
+set row_min_width 14.0                      ;# shorter row pieces would get no tap
+
+# The keep-out is 24 x 24 um, centred at 35% of the die width and 40% of its
+# height, and is widened to whole rows and sites.
+set keepout_size 24.0
+set keepout_x_fraction 0.35
+set keepout_y_fraction 0.40
+set keepout_layers {M1 M2 M3 M4}
+set keepout_row_gap 0.54                    ;# rows and rails end this far from its sides
+
+set tap_distance 25.0                       ;# sign-off allows 30 um to a tap
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_avoidance 2.0
+set west_pins {s_axis_*}
+set east_pins {m_axis_*}
+set north_pins {core_clk core_rst_n ring_* scan_* test_mode}
+
+# POWER GRID
+# Rails on M1 and M2 follow the rows. M5 straps cross the macros' M4 supply
+# bars, M6 joins them across, sparse M7 straps tie M6 to a full M8 and M9
+# mesh. Bumps stand on a 50 um pitch, so M8 and M9 repeat at 10 um to put
+# straps of both nets under every pad.
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 0.3
+set pdn_m6_width 0.288
+set pdn_m6_pitch 5.4
+set pdn_m6_offset 0.513
+set pdn_m7_width 0.544
+set pdn_m7_pitch 25.0
+set pdn_m7_offset 2.0
+set pdn_m8_width 1.6
+set pdn_m8_pitch 10.0
+set pdn_m8_offset 2.0
+set pdn_m9_width 1.6
+set pdn_m9_pitch 10.0
+set pdn_m9_offset 2.0
+# V6 wants 45 nm between cuts, V8 a wider pitch than the default arrays.
+set pdn_m6_m7_cut_pitch 0.078
+set pdn_m8_m9_cut_pitch 0.114
+set macro_grid_halo $row_halo             ;# must not reach the rows
+
+# PLACEMENT
+set min_routing_layer M2
+set max_routing_layer M7                    ;# M8 and M9 carry power only
+set place_density 0.60
+set place_seed 1
+
+# SCAN
+set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}  ;# same drive; DFFHQx4 has no twin
+set scan_chain_count 8
+set scan_ring_chain 7                       ;# chain 7 on ring_clk, chains 0 to 6 on core_clk
+set scan_buffer_master BUFx2_ASAP7_75t_L
+set scan_band_height 2.7                    ;# ten rows a band when ordering a chain
+# Synchronizer first stages and reset synchronizers may sit inside a chain,
+# never at either end of one.
+set scan_end_exclude {*stage1* *rst_sync* *rst_in_ring* *rst_in_core*}
