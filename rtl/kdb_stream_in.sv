@@ -76,7 +76,7 @@ module kdb_stream_in (
 
   // DECODE
   always_comb begin
-    handshake = s_axis_tvalid & tready_q;
+    handshake = s_axis_tvalid & s_axis_tready;
 
     take_parked = parked & ~active & ~sof_hold & cfg_valid & room_q;
     take_fill = room_q & (fill_line | (parked & active));
@@ -256,7 +256,9 @@ module kdb_stream_in (
     end
   end
 
-  assign s_axis_tready = tready_q;
+  // The registered domain reset forces ready low from the cycle in which it
+  // falls, a cycle before the ready register itself is cleared.
+  assign s_axis_tready = tready_q & rst_n;
   assign in_accept = enter;
   assign in_accept_first = enter_first;
 

@@ -42,7 +42,7 @@ module kdb_stream_out (
   logic [13:0] store_head;
 
   always_comb begin
-    pop = head_valid & m_axis_tready;
+    pop = m_axis_tvalid & m_axis_tready;
     store_empty = (stored == 4'd0);
     bypass = result_valid & store_empty & (~head_valid | pop);
     push = result_valid & ~bypass;
@@ -107,7 +107,9 @@ module kdb_stream_out (
   end
 
   assign credit_available = available_q;
-  assign m_axis_tvalid = head_valid;
+  // The registered domain reset forces valid low from the cycle in which it
+  // falls, a cycle before the head register itself is cleared.
+  assign m_axis_tvalid = head_valid & rst_n;
   assign m_axis_tdata = {4'd0, head[11:0]};
   assign m_axis_tlast = head[12];
   assign m_axis_tuser = head[13];
