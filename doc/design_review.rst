@@ -26,9 +26,11 @@ the first full pass have not run yet.
        over the bound of two lines and 16
      - serious
      - 8 register stages from the handshake of input (y+2, x+2) to the output
-       handshake. The 3x3 statistics start a pixel earlier
+       handshake. The 3x3 statistics run beside the multiply array and
+       register their results by e4
      - ``test=workload`` and ``test=partial``, which assert the latency of
-       every pixel
+       every output and measure a worst of 8 cycles from input (y+2, x+2) at
+       full rate and at one pixel in four
    * - DR-02
      - The window shifted per accepted pixel and line-buffer reads followed
        the input, so the two trailing rows all came from one frozen window. A
@@ -36,9 +38,19 @@ the first full pass have not run yet.
        bank
      - serious
      - Window shifts and reads follow the output position, writes follow the
-       input. At most 3 accesses a bank in 16 cycles
-     - ``test=blanking`` (long and zero vertical blank) and ``test=frames``
-       (start of frame during the trailing rows), against the model
+       input, and row slots follow the running row count, not y. The planned
+       bound of 3 accesses a bank in 16 cycles does not hold for every width.
+       The worst 16-cycle windows measured are 3 accesses for W a multiple of
+       16, 4 for W 8 or 12 mod 16, and 5 for W 4 mod 16 and in frame rows 0
+       and 1 after the trailing rows ran ahead. The average duty a bank is
+       12.3% (14.5% on one bank at W = 68), under the planned 19%, and the
+       worst window (31.25%) is under the 50% limit
+     - ``test=blanking`` (zero vertical blank and a start of frame during the
+       trailing rows) and ``test=frames`` (back-to-back frames), against the
+       model. The access counts were measured outside the testbench runs.
+       Every run's width is a multiple of 16 and its height a multiple of 4,
+       so the 4- and 5-access windows and the case that the row slot rule
+       exists for are not exercised
    * - DR-03
      - Trailing rows entered the pipeline without credits. With
        ``m_axis_tready`` low for 200 cycles after a frame's last pixel, about
@@ -47,8 +59,9 @@ the first full pass have not run yet.
      - serious
      - One credit per output position, trailing ones included. The input is
        held only when its next write would overwrite a row still needed
-     - ``test=backpressure``, long stalls during the trailing rows with no
-       vertical blank
+     - ``test=backpressure``, ``m_axis_tready`` low for 600 cycles in the
+       trailing rows while the next frame arrives and for 2W + 40 cycles
+       across all trailing rows, with no vertical blank
    * - DR-04
      - With back-to-back frames, one shadow copy taken at the input's start
        of frame applied frame N+1's noise settings, table and width to frame
@@ -57,8 +70,8 @@ the first full pass have not run yet.
      - Input settings at the input's start of frame, output settings carried
        by the frame token, and a size change held at the input until the
        previous frame has drained. Refined by R2-2 and R2-4
-     - ``test=frames``, new settings and table every frame and one width
-       change
+     - ``test=frames``, new settings and table every frame, one width change
+       and one spacing change
    * - DR-05
      - Toggle and level crossings misfired when one side was reset alone. A
        ring reset started BIST in mid-frame, a core reset re-armed a start
@@ -67,18 +80,24 @@ the first full pass have not run yet.
      - serious
      - Four-phase handshakes. A receiver acts only on a request that rose
        after its own reset, and a sender abandons on the other side's reset
-       and sets ``LOST``
+       and sets ``LOST``. After a reset no request is raised until the other
+       side has answered a probe
      - ``test=resets`` (each reset during a commit, a grid write and a BIST
-       start) and ``test=bist``
+       start, with ``STATUS`` read for ``LOST`` and for error bits that must
+       stay 0) and ``test=bist`` (a second ``BIST_START`` answered ``BUSY``
+       and a start of frame held while the test runs)
    * - DR-06
      - A ring reset cleared the staged grid word and address while the
        core's request was still high, so a torn word went to another node. A
        commit could copy a cleared set with width 0
      - serious
-     - The committed copy and the staged grid word have no reset. A ring
-       reset clears only the ring node and its requests
-     - ``test=resets``, a ring reset during a grid write, with the output
-       checked to show that no other node changed
+     - The committed copy and the staged grid word have no reset, and the
+       core copies the grid word and its address when it takes the request.
+       A ring reset clears only the ring node and its requests
+     - ``test=resets``, a ring reset in the middle of a ``GRID_WRITE`` frame
+       and one right after a ``GRID_WRITE`` while its request is pending.
+       The frames after them are checked against the unchanged grid, which
+       covers the nine nodes that those frames read
    * - DR-07
      - With synchronous resets, ``s_axis_tready``, ``m_axis_tvalid`` and
        ``ring_out_valid`` stayed high until the first edge after the reset
@@ -89,9 +108,9 @@ the first full pass have not run yet.
        register, the domain's logic is still running at the first edge, so
        the transfer there completes into running logic and is dropped with
        the frame, and no transfer completes at a later edge
-     - ``test=resets``, which asserts each reset between clock edges and
-       checks that no transfer completes after the first edge until the
-       reset ends
+     - ``test=resets``, which asserts and releases each reset between clock
+       edges and fails on any handshake or ring byte after the first edge
+       until the reset ends
    * - DR-08
      - A 16-bit accumulator keeps 6 fraction bits. At spacing 256 a truncated
        increment drifts by up to 4 LSB a tap within a segment, about 25% of
@@ -100,7 +119,7 @@ the first full pass have not run yet.
      - Rounded increments and an exact reload every 16 pixels, at most 1/8
        LSB from exact bilinear, stated bit for bit
      - ``python3 model/test_model.py`` (every spacing against exact
-       bilinear) and ``test=flat256``
+       bilinear, worst error exactly 1/8 LSB) and ``test=flat256``
    * - DR-09
      - The trailing rows run in the first two line periods of the vertical
        blank with SRAMs enabled, while idle was defined as the whole blank
@@ -125,7 +144,9 @@ the first full pass have not run yet.
      - minor
      - Growth allowance of 9,000 cells, SRAM clock pins on the register
        tree, and ``TAPS`` set from the first placement count
-     - Cell counts at the first synthesis and first placement, in runs/
+     - 42,487 cells at the first synthesis of the trial netlist (Kazoo-DBL
+       specification, section Size). The first placement count is not
+       recorded yet
    * - DR-12
      - Three facing pairs of line-buffer macros need 136 um, the grid macros
        are 84 um tall, 12 um channels get no taps, and a channel mouth lay
@@ -142,16 +163,20 @@ the first full pass have not run yet.
        meet a closed gate
      - minor
      - The input register stays ungated
-     - ``test=blanking`` (start of frame after a long blank) and
-       ``test=resets`` (a pixel in the first cycle after a core reset)
+     - ``test=blanking`` (starts of frame after 3,000- and 6,000-cycle
+       blanks) and ``test=resets`` (pixels offered through a core reset, from
+       the first cycle after it)
    * - DR-14
      - BIST done and the 14 fail bits crossed through separate
        synchronizers, so done could be read before a fail bit set in the
        same cycle
      - minor
-     - Done rises one cycle after the last compare, and the fail bits cross
-       as data of the same handshake, qualified by done
-     - ``test=bist_fault``, a fault injected into the last macro tested
+     - Done and the fail bits rise together one cycle after the last
+       compare, and the fail bits cross as data of the same handshake,
+       qualified by done
+     - ``test=bist_fault``, bit 0 of the odd grid macro's reads stuck at 1.
+       The first ``STATUS`` read that shows ``BIST_DONE`` must show
+       ``BIST_FAIL``, and ``BIST_RESULT`` must read bit 13
    * - DR-15
      - A 64-pixel line at spacing 16 has 5 node columns, so 10 grid reads in
        64 cycles (15.6%), not 12.5%
@@ -169,22 +194,26 @@ the first full pass have not run yet.
      - Recovery rules: short lines and frames are completed with fill, the
        tail of a long line and pixels without a start of frame are dropped,
        and after a core reset pixels are dropped until ``TUSER``
-     - ``test=errors`` and ``test=resets`` (core reset in mid-frame)
+     - ``test=errors`` (a frame cut after seven lines by the next
+       ``TUSER``, short, long and open lines and a missing ``TUSER``, each
+       followed by a correct frame) and ``test=resets`` (core reset in
+       mid-frame)
    * - R2-2
      - A commit between a start of frame and its first output gives one
        frame two sizes and can deadlock
      - serious
      - A pending bank, copied whole from the staged set at the input's start
        of frame, from which the output side takes every setting
-     - ``test=frames``, commits between a start of frame and its first
-       output
+     - ``test=frames``, a commit between a start of frame and its first
+       output, which the script asserts to finish before that output
    * - R2-3
      - Two core cycles fit between ring edges, so the ring side can miss a
        short core reset and keep its requests blocked for good
      - serious
      - Each domain catches the other's reset port with asynchronous
        assertion and synchronized release
-     - ``test=resets``, a core reset shorter than a ring period
+     - ``test=resets``, core resets of two core cycles, shorter than a ring
+       period, one of them with ``core_clk`` stopped
    * - R2-4
      - Output settings loaded at one instant are too late for the
        interpolator and too early for the noise stage
@@ -192,7 +221,8 @@ the first full pass have not run yet.
      - Grid geometry loads when the interpolator starts fetching the frame's
        first line, and the noise and blend settings switch at each stage as
        the frame token passes
-     - ``test=frames``, new settings every frame, against the model
+     - ``test=frames``, new settings every frame and a spacing change,
+       against the model
    * - R2-5
      - The asynchronous reset drove ``s_axis_tready`` and ``m_axis_tvalid``
        straight into running neighbours, inside their setup windows

@@ -28,7 +28,10 @@ The two clocks are asynchronous and need no ratio or phase relation. Every
 crossing inside the block is a four-phase handshake, so either clock may be
 slowed. A clock must run for its domain to enter or leave reset, and the
 ring side re-sends the configuration after a core reset only while
-``ring_clk`` runs. In scan shift both ports carry the tester's clock at up to
+``ring_clk`` runs. While ``core_clk`` is stopped, requests from the ring wait
+with their pending bits at 1. ``core_clk`` should run across a ring reset
+whenever the grid is written soon after it (Kazoo-DBL interface, section
+Resets). In scan shift both ports carry the tester's clock at up to
 100 MHz.
 
 Boundary timing is counted from the mean clock arrival at the block's port
@@ -65,7 +68,9 @@ Kazoo-DBL interface, section Resets.
 
 Bring-up:
 
-1. Assert both resets with both clocks running, then release them.
+1. Assert both resets with both clocks running, then release them. Requests
+   are sent to the core once each side has answered the other's probes,
+   which takes a few cycles of each clock.
 2. Run the memory test if wanted (section Test).
 3. Load the grid, one ``GRID_WRITE`` a word. A write answered ``BUSY`` is sent
    again. A frame of W x H reads ((H-1) >> SY) + 2 node rows and ((W-1) >>
@@ -78,6 +83,11 @@ A new configuration can be committed at any time. It applies from the next
 start of frame. A frame that changes W or H waits at the input until the
 previous frame's last output has been issued, which is about 2W cycles after
 the previous frame's last pixel, or longer under backpressure.
+
+After a core reset the stream input is ready again within 7 ``ring_clk``
+periods plus 4 ``core_clk`` periods (38.6 ns) of ``core_rst_n`` rising,
+provided that the ring domain holds a committed set and that neither domain
+was reset in about the 15 ``ring_clk`` cycles before this reset.
 
 A core reset alone cuts the luma frame in flight. The downstream stage must
 accept a frame that ends early, and the chroma delay should be cleared with
@@ -123,8 +133,8 @@ apart. It can be earlier, and the join downstream must absorb the lead.
 Here hb is the horizontal blank in cycles. The last two rows lead because
 they are issued at full speed as soon as the frame's last pixel has arrived.
 The join may hold ``m_axis_tready`` low until the chroma is there. The block
-loses nothing, and its 16-entry FIFO absorbs a hold of up to 7 cycles a pixel
-at full rate without slowing the input. Longer holds, which the last two rows
+loses nothing, and its 16-entry FIFO absorbs a hold of up to 6 cycles at full
+rate without slowing the input. Longer holds, which the last two rows
 cause, may in turn hold ``s_axis_tready`` low for the next frame, so a join
 buffer sized for the lead keeps the input free. Input slower than one pixel
 in four cycles breaks the bound, because output (y, x) cannot leave before

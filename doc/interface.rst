@@ -55,7 +55,7 @@ Ports
      - out
      - 1
      - core
-     - Block takes a pixel. Register output, 0 in reset
+     - Block takes a pixel. Driven from registers, 0 in reset
    * - ``m_axis_tdata``
      - out
      - 16
@@ -75,7 +75,7 @@ Ports
      - out
      - 1
      - core
-     - Block offers a pixel. Register output, 0 in reset
+     - Block offers a pixel. Driven from registers, 0 in reset
    * - ``m_axis_tready``
      - in
      - 1
@@ -110,7 +110,7 @@ Ports
      - out
      - 1
      - ring
-     - Ring byte present. Register output, 0 in reset
+     - Ring byte present. Driven from registers, 0 in reset
    * - ``scan_en``
      - in
      - 1
@@ -133,9 +133,10 @@ Ports
      - Chain outputs, same order
 
 In functional use every output is driven from registers, and no input
-reaches an output through logic alone. After each reset ``s_axis_tready``, ``m_axis_tvalid`` and
-``ring_out_valid`` are 0. The other outputs have a meaning only while their
-valid is high.
+reaches an output through logic alone. ``s_axis_tready``, ``m_axis_tvalid``
+and ``ring_out_valid`` are each a register ANDed with the domain's registered
+reset, so they are 0 from the first clock edge of a reset. The other outputs
+have a meaning only while their valid is high.
 
 Pixel streams
 -------------
@@ -148,11 +149,12 @@ transfer takes place at a rising edge of ``core_clk`` at which ``TVALID`` and
 ``TDEST``.
 
 Input
-  ``s_axis_tready`` is a register and never depends on ``s_axis_tvalid`` in
-  the same cycle. It is low in these cases and no others:
+  ``s_axis_tready`` is driven from registers and never depends on
+  ``s_axis_tvalid`` in the same cycle. It is low in these cases and no others:
 
   * while the core domain is in reset, and after it until a configuration
     has arrived (section Resets)
+  * while a ``TUSER`` pixel is parked inside the block (below)
   * while fill pixels complete a short line or a short frame (section Frame
     errors)
   * while a start of frame waits for a size change to drain or for BIST
@@ -166,6 +168,17 @@ Input
   high in every cycle, at line and frame boundaries too, whatever the
   horizontal and vertical blanking.
 
+Parked start of frame
+  ``s_axis_tready`` is decided a cycle ahead, so a ``TUSER`` pixel can be
+  transferred in a cycle in which its frame cannot start. This happens when
+  it arrives while the current frame is not complete (``ERR_EARLY_SOF``), or
+  in the cycle in which a hold rises (a size change, BIST or the input hold).
+  The block then parks the pixel with its ``TLAST`` and holds
+  ``s_axis_tready`` low. It completes the current frame with fill pixels if
+  needed, waits until no hold is left, and starts the new frame with the
+  parked pixel. A parked pixel does not count as a frame in flight, so a BIST
+  requested while it waits runs first (section Memory test).
+
 Output
   The block sends exactly W x H pixels for every frame that it accepts, in
   raster order, unless a core reset cuts the frame, with ``m_axis_tuser`` on (0, 0) and ``m_axis_tlast`` on x =
@@ -176,9 +189,9 @@ Output
   change in any cycle.
 
 Latency
-  At full rate, output (y, x) with x < W-2 and y < H-2 is handed over 8
-  cycles after the handshake of input (y+2, x+2), with ``m_axis_tready``
-  high. For input with a constant
+  Output (y, x) with x < W-2 and y < H-2 is handed over at most 8 cycles
+  after the handshake of input (y+2, x+2), at full rate and at any lower
+  rate, with ``m_axis_tready`` high. For input with a constant
   line period of L cycles and at most 4 cycles between the pixels of a line,
   and with ``m_axis_tready`` high, output (y, x) is handed over at most 2L +
   16 cycles after input (y, x). This holds for every pixel, the last two
@@ -211,30 +224,36 @@ breaks the frame structure is handled as below, and its error is set in
      - 8
    * - ``ERR_LONG_LINE``
      - No ``TLAST`` on pixel W-1
-     - The line ends at pixel W-1. The following pixels are accepted and
-       dropped up to and including the next ``TLAST``. A ``TUSER`` pixel among
-       them starts a frame as in the row below
+     - Raised at pixel W-1, also when the next pixel carries ``TUSER``. The
+       line ends at pixel W-1. The following pixels are accepted and dropped
+       up to and including the next ``TLAST``. A ``TUSER`` pixel among them
+       starts a frame as in the row below
      - 9
    * - ``ERR_EARLY_SOF``
      - ``TUSER`` while the current frame is not complete
-     - The frame is completed with fill pixels, its open line and every
-       missing line, and then the ``TUSER`` pixel starts the new frame
+     - The ``TUSER`` pixel is parked. The frame is completed with fill
+       pixels, its open line and every missing line, and then the parked
+       pixel starts the new frame
      - 10
    * - ``ERR_MISSING_SOF``
      - A pixel without ``TUSER`` where a frame must start
      - The pixel and all that follow are accepted and dropped until a
-       ``TUSER`` pixel. The error is set once for the run of dropped pixels
+       ``TUSER`` pixel. The error is set once, at the first dropped pixel
      - 11
 
-A fill pixel repeats the last pixel taken into the frame. Dropped pixels
-never count. Fill runs at one pixel a cycle with ``s_axis_tready`` low, so a
-frame that arrives one line short holds the input for one line period and
-then takes the next frame. An early ``TUSER`` pixel may be transferred at
-once and kept inside while the fill runs. When one pixel raises two errors,
-both are set.
+A fill pixel repeats the last pixel taken into the frame, which is the
+value held in the input register. Dropped pixels never count and never
+change it, and a parked ``TUSER`` pixel is not used as fill. Fill runs at one
+pixel a cycle with ``s_axis_tready`` low, so a frame that arrives one line
+short holds the input for one line period and then takes the next frame.
 
-After a core reset the input accepts and drops pixels until a ``TUSER``
-pixel, and sets no error for them.
+Two errors from one pixel are handled in the order in which the pixel is
+taken. An early ``TUSER`` pixel that also carries ``TLAST`` raises
+``ERR_EARLY_SOF`` for the old frame and then ``ERR_SHORT_LINE`` for the new
+one, and ``STATUS`` shows both bits.
+
+A core reset aborts the frame in flight and sets no error. The input then
+accepts and drops pixels until a ``TUSER`` pixel, again with no error.
 
 Register ring
 -------------
@@ -242,7 +261,9 @@ Register ring
 The ring is a daisy chain of nodes on ``ring_clk``. The block forwards every
 byte from ``ring_in_*`` to ``ring_out_*`` exactly one ``ring_clk`` cycle later.
 A frame is a run of consecutive cycles with ``ring_in_valid`` high, and at
-least one cycle with ``ring_in_valid`` low separates two frames.
+least one cycle with ``ring_in_valid`` low separates two frames. The node
+takes a frame only if ``ring_in_valid`` was low in the cycle before its byte
+0, which matters only after a ring reset (section Resets).
 
 Hop addressing
   Byte 0 of a frame is the hop count HOP. A node that receives HOP = 0 is the
@@ -297,10 +318,12 @@ Timing of a frame at its target:
 * A ``REG_READ`` samples the register once, in the cycle in which DATA_LO is
   received, and returns both data bytes from that sample.
 * A ``REG_WRITE`` takes effect in the cycle in which its RESP byte is
-  received. ``BUSY`` and ``BAD_ADDRESS`` are decided in that cycle.
-* A ``GRID_WRITE`` is refused with ``BUSY`` if ``GRID_PENDING`` is 1 when its
-  WADDR_HI byte is received. It is taken, and ``GRID_PENDING`` rises, when
-  its RESP byte is received. ``BAD_ADDRESS`` takes precedence over ``BUSY``.
+  received. ``BUSY`` (only for ``CONTROL``) and ``BAD_ADDRESS`` are decided
+  in that cycle.
+* A ``GRID_WRITE`` is answered ``BAD_ADDRESS`` if WADDR is not mapped (section
+  Field grid). Otherwise it is answered ``BUSY`` if ``GRID_PENDING`` was 1
+  when its WADDR_HI byte was received, and ``OK`` if not. An accepted write
+  is taken, and ``GRID_PENDING`` rises, when its RESP byte is received.
 * A frame with an unknown command is forwarded unchanged apart from HOP. A
   frame that ends before its RESP byte has no effect. Bytes after RESP are
   forwarded unchanged.
@@ -309,8 +332,9 @@ Registers
 ---------
 
 Registers are 16 bits wide, in the ring domain, at 8-bit addresses. Unused
-bits read 0 and ignore writes. A write to a read-only register is ignored and
-answered ``OK``. Any address not listed is answered ``BAD_ADDRESS``.
+bits read 0 and ignore writes. A write to ``ID``, to ``BIST_RESULT`` or to
+the read-only bits of ``STATUS`` is ignored and answered ``OK``. Any address
+not listed is answered ``BAD_ADDRESS``.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +422,7 @@ Software writes every register from 0x04 to 0x17 before the first
      - ``COMMIT_PENDING``
      - RO
      - A committed set is on its way to the core, or waits for the core to
-       leave reset
+       leave reset and answer the probe (section Resets)
    * - 1
      - ``GRID_PENDING``
      - RO
@@ -413,7 +437,7 @@ Software writes every register from 0x04 to 0x17 before the first
      - ``BIST_DONE``
      - RO
      - A test has finished since the last ``BIST_START``. Cleared by
-       ``BIST_START``
+       ``BIST_START`` and by a ring reset
    * - 4
      - ``BIST_FAIL``
      - RO
@@ -421,7 +445,8 @@ Software writes every register from 0x04 to 0x17 before the first
    * - 5
      - ``CONFIGURED``
      - RO
-     - Set by ``COMMIT``. The committed copy is valid
+     - Set by ``COMMIT``. The committed copy is valid. Cleared by a ring
+       reset
    * - 8
      - ``ERR_SHORT_LINE``
      - W1C
@@ -442,11 +467,14 @@ Software writes every register from 0x04 to 0x17 before the first
      - ``LOST``
      - W1C
      - Sticky. A transfer between the two domains was abandoned because one
-       of them was reset (section Resets)
+       of them was reset, also when the transfer is sent again afterwards
+       (section Resets)
 
 Every bit of ``STATUS`` is 0 after a ring reset. An event and a write of 1 to
 the same sticky bit in one cycle leave the bit set. Frame errors and BIST
-results reach ``STATUS`` a few ``ring_clk`` cycles after the core sees them.
+results reach ``STATUS`` a few ``ring_clk`` cycles after the core sees them
+while both domains run. After a reset of either domain they wait for the
+probes of section Resets.
 
 Configuration
 -------------
@@ -487,12 +515,17 @@ always whole.
 Legal values. A committed set outside these ranges is not supported, and the
 block does not check it:
 
-* W from 64 to 4,096 and a multiple of 4, H from 16 to 4,096.
-* ``SX`` and ``SY`` from 4 to 8, with the frame inside the 17 x 13 node grid:
-  W at most 16 x 2^SX and H at most 12 x 2^SY. A 3,840 x 2,160 frame needs
-  ``SX`` = ``SY`` = 8, and H is at most 3,072 at ``SY`` = 8.
+* ``SX`` and ``SY`` from 4 to 8.
+* W from 64 to 4,096, a multiple of 4, and at most 16 x 2^SX.
+* H from 16 to 3,072, and at most 12 x 2^SY. Node row ry + 1 is read even
+  where fy = 0, so the last row that a frame reads, ((H-1) >> SY) + 1, must
+  be inside the 13-row grid. H is therefore at most 3,072 even at ``SY`` = 8,
+  and a 3,840 x 2,160 frame needs ``SX`` = ``SY`` = 8.
 * ``EDGE_SHIFT`` from 0 to 11, blend entries from 0 to 127 (64 keeps the
   detail whole).
+
+An illegal grid geometry gives wrong coefficients but does not stop the
+stream.
 
 Field grid
 ----------
@@ -503,40 +536,53 @@ tap t in bits 10t+9 to 10t, and tap t = 5 (dy + 2) + (dx + 2) weighs the
 pixel at (y+dy, x+dx). The node lives in macro r mod 2 at words 2 ((r >> 1) x
 17 + c) and that plus 1. Word 0 holds bits 127:0 of the vector and word 1
 bits 249:128, with its bits 127:122 sent as 0. A frame reads node columns 0
-to ((W-1) >> SX) + 1 and node rows 0 to ((H-1) >> SY) + 1. A coefficient of
-256 on the centre tap alone passes the input unchanged.
+to ((W-1) >> SX) + 1 and node rows 0 to ((H-1) >> SY) + 1, and every node
+that it reads must hold legal coefficients. A coefficient of 256 on the
+centre tap alone passes the input unchanged.
 
 ``GRID_WRITE`` writes one word. WADDR is WADDR_HI x 256 + WADDR_LO. Bit 8
 selects the odd-row macro, bits 7:0 the word, and bits 15:9 must be 0. A word
 above 237 in the even macro or above 203 in the odd one is ``BAD_ADDRESS``.
-Only one grid write is outstanding at a time. The core writes the word in the
-first cycle in which the interpolator does not read that macro, and
-``GRID_PENDING`` falls after the write. There is no grid read command. The
-grid is checked through the output.
+Only one grid write is outstanding at a time. When the core takes the
+request it copies the word and its address into its own registers. It writes
+the word in the first cycle in which the interpolator does not read that
+macro, and ``GRID_PENDING`` falls after the write. There is no grid read
+command. The grid is checked through the output.
 
 Memory test
 -----------
 
 Writing 1 to ``CONTROL.BIST_START`` requests a test. The core starts it when
 no frame is in flight, that is, when the last output of the previous frame
-has been issued and no ``TUSER`` pixel has been taken since. While the test
-is requested or running, no frame starts. All 14 macros are tested in
-parallel over their 256 words with all-0 and all-1 words, by March C-, whose
+has been issued and no ``TUSER`` pixel has been taken since. A parked
+``TUSER`` pixel does not count, and it starts its frame after the test. While
+the test is requested or running, no frame starts. All 14 macros are tested
+in parallel over their 256 words with all-0 and all-1 words, by March C-, whose
 six elements are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and down
 r0. That is 2,560 operations, one a cycle, so a test takes about 2,570
 ``core_clk`` cycles.
-When it ends, ``BIST_DONE`` and ``BIST_RESULT`` are set together, and
-``BIST_PENDING`` falls.
+
+Each read is compared inside its storage unit, and its mismatch bit is ready
+three cycles after the read. In the core the done flag and the 14 fail bits
+rise together one cycle after the last mismatch bit, and they cross to the
+ring domain in one status update. ``BIST_DONE`` and ``BIST_RESULT`` are
+therefore set in the same cycle, so ``BIST_DONE`` is never read without its
+fail bits, and ``BIST_PENDING`` falls with them. A ``BIST_START`` that
+arrives while a test runs, which can happen only after a ring reset has
+cleared ``BIST_PENDING``, is held, and the test runs again when the first one
+ends. ``BIST_DONE`` and ``BIST_RESULT`` then first show the result of the
+test that was running, while the second one runs, and the second result
+replaces it when that test ends. No testbench run covers this case.
 
 ``BIST_RESULT`` bit 3b + s belongs to line-buffer bank b slice s (bits 0 to
 11), bit 12 to the even grid macro and bit 13 to the odd one. A bit is 1 if
 any compare in that macro failed.
 
 The test overwrites the line buffer and the grid. A passing test leaves every
-word 0, so every coefficient is 0 until the grid is loaded again. The line
-buffer needs nothing. A grid write that arrives during the test is written
-after it ends. The test runs only in functional use, since ``test_mode``
-holds every macro disabled.
+word of both grid macros 0, so every coefficient and the filtered value F
+are 0 until the grid is loaded again. The line buffer needs nothing. A grid
+write that arrives during the test is written after it ends. The test runs
+only in functional use, since ``test_mode`` holds every macro disabled.
 
 Resets
 ------
@@ -575,20 +621,21 @@ same rules hold for both:
      - The frame in flight and every pending output (the FIFO is emptied),
        the stream and line state, a grid write or BIST in progress, the
        core side of every crossing, and the core's configured flag
-     - The ring node's parser and output register, ``STATUS`` (every bit,
-       ``CONFIGURED`` included), ``BIST_RESULT``, and the ring side of every
-       request
+     - The ring node's parser and output register, ``STATUS`` (the error
+       and ``LOST`` bits, ``BIST_DONE``, ``CONFIGURED`` and, with the ring
+       side of every request, the pending bits), and ``BIST_RESULT``
    * - Kept
      - The whole ring domain, the SRAM contents (apart from what a stopped
        test overwrote), and the staged set and pending bank (unused until a
        new set arrives)
      - The working registers, the committed copy, the staged grid word and
-       its address, and the whole core domain. Frames continue with the
-       core's own copies
+       its address, and the whole core domain, including a grid word that
+       the core has taken. Frames continue with the core's own copies
    * - Afterwards
      - If ``CONFIGURED`` is 1 the ring side sends the committed set again
-       (``COMMIT_PENDING`` is 1 meanwhile). The input then accepts and drops
-       pixels until a ``TUSER`` pixel
+       once the core has answered the probe (``COMMIT_PENDING`` is 1
+       meanwhile). The input then accepts and drops pixels until a ``TUSER``
+       pixel
      - ``CONFIGURED`` is 0 until the next ``COMMIT``. A later core reset
        therefore waits for a ``COMMIT`` before it accepts pixels
 
@@ -596,18 +643,35 @@ A core reset cuts the output frame in flight. The downstream stage sees a
 frame without its last pixels, and the pixel that was offered at the reset is
 withdrawn without a transfer.
 
+After a reset pulse of the other domain, a side raises no new request until
+the other domain, out of reset, has answered a one-bit four-phase probe.
+After its own reset a side waits for two answers, because the other side may
+still answer a probe that the reset dropped. Requests made meanwhile are kept
+and sent once the probes are answered. These are ``COMMIT``, ``GRID_WRITE``
+and ``BIST_START`` on the ring side and status updates on the core side. With
+``core_clk`` stopped, ``COMMIT_PENDING``, ``GRID_PENDING`` and
+``BIST_PENDING`` stay 1 until ``core_clk`` runs and the core has left its
+reset. Status updates likewise wait until the ring domain has left its
+reset.
+
 First access after a reset:
 
 * Core. A pixel offered from the first cycle after the reset is held by
-  ``s_axis_tready`` until the configuration has arrived, which takes at most
-  6 ``ring_clk`` periods plus 6 ``core_clk`` periods after ``core_rst_n``
-  rises when the ring domain holds a committed set and is out of reset. The
-  pixel is then transferred, and dropped unless it carries ``TUSER``.
+  ``s_axis_tready`` until the configuration has arrived. When the ring domain
+  holds a committed set (``CONFIGURED`` is 1), both clocks run and neither
+  domain was reset in about the 15 ``ring_clk`` cycles before this reset,
+  ``s_axis_tready`` rises at most 7 ``ring_clk`` periods plus 4 ``core_clk``
+  periods after ``core_rst_n`` rises, which is 38.6 ns at 5 ns and 909 ps.
+  The pixel is then transferred, and dropped unless it carries ``TUSER``.
+  ``test=resets`` measured 34.1 to 37.8 ns. The testbench does not assert
+  this bound.
 * Ring. A frame may start in the first cycle after the reset, with its byte
   0 sampled at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises,
   provided that ``ring_in_valid`` was low in the cycle before. The rest of a
   frame that was in progress when the reset ended is neither acted on nor
-  forwarded, so the next node never sees a cut frame as a new one.
+  forwarded, so the next node never sees a cut frame as a new one. A
+  request made in the first frames after the reset is answered ``OK`` and
+  waits, with its pending bit at 1, until the core has answered two probes.
 
 Requests that cross a reset of the other domain:
 
@@ -619,28 +683,43 @@ Requests that cross a reset of the other domain:
      - Core reset
      - Ring reset
    * - ``COMMIT``
-     - If sent and not yet acknowledged it is abandoned and ``LOST`` is set.
-       The committed set is sent again once the core leaves reset. A
-       ``COMMIT`` made while the core is in reset waits and is sent then
+     - If sent and not yet acknowledged it is abandoned and ``LOST`` is set,
+       even though the committed set is sent again once the core has left
+       reset and answered the probe. A ``COMMIT`` made while the core is in
+       reset waits and is sent then
      - The core has taken the set or not, always whole.
-       ``COMMIT_PENDING`` is cleared
+       ``COMMIT_PENDING`` and ``CONFIGURED`` are cleared
    * - ``GRID_WRITE``
      - If sent and not yet acknowledged it is abandoned and ``LOST`` is set.
        The word was written whole or not at all. A grid write made while the
        core is in reset waits and is sent then
-     - The word is written whole or not at all, and never to another
-       address, since the staged word and address have no reset.
-       ``GRID_PENDING`` is cleared
+     - The core copies the word and its address when it takes the request,
+       so the word is written whole or not at all, and never to another
+       address. ``GRID_PENDING`` is cleared. A ``GRID_WRITE`` after the
+       reset is answered ``OK`` and waits until the core has written the
+       old word
    * - ``BIST_START``
      - If sent it is abandoned and ``LOST`` is set. A test that was running
        stops, leaving the line buffer and grid partly overwritten. A request
        made while the core is in reset waits and is sent then
      - The test runs or not. A test that ends after the ring reset reports
-       its result. ``BIST_PENDING`` is cleared
+       its result. ``BIST_PENDING`` is cleared. A ``BIST_START`` made while
+       the test still runs is held and runs again after it
    * - Status (core to ring)
      - Errors of the dropped frame that were not yet sent are lost
      - An update in flight is dropped, and ``LOST`` is set by the next
        update
+
+A request withdrawn by a ring reset is dropped by the core within three
+``core_clk`` cycles while ``core_clk`` runs. A new ``COMMIT`` or
+``GRID_WRITE`` needs at least the reset and one 6-byte frame of ``ring_clk``
+(about 45 ns), so it never meets the old request. This argument needs
+``core_clk`` to run. If ``core_clk`` stops while a grid request is on its way
+to the core and a ring reset follows, the core can take the old request when
+``core_clk`` starts again and copy a staged word that a new ``GRID_WRITE`` has
+half overwritten, to the old address. Software therefore writes the grid
+after a ring reset only while ``core_clk`` runs. This case follows from the
+RTL and is not covered by a testbench run.
 
 After a reset of either domain that may have cut a request, software reads
 ``STATUS`` and repeats the request. A grid that may hold a cut test pattern is
@@ -686,6 +765,8 @@ Requests that meet
        test ends
    * - ``BIST_START`` and a ``TUSER`` pixel in one cycle
      - The frame wins and the test waits for its last output
+   * - ``BIST_START`` while a ``TUSER`` pixel is parked
+     - The test runs first, and the parked pixel then starts its frame
    * - Two ``COMMIT``, two ``GRID_WRITE`` or two ``BIST_START``
      - The second, while the first is pending, gets ``BUSY`` and has no
        effect. A ``CONTROL`` write with both bits acts on each bit alone and
@@ -725,7 +806,9 @@ coefficients, sx = ``SX`` and sy = ``SY``::
 Vt has 10 fraction bits and K 14, both exact. acc is the 16-bit register that
 steps once a pixel, with 6 fraction bits. Its error against exact bilinear
 interpolation is at most 1/2 (reload) + 15 x 1/2 (increments) units of 2^-6,
-which is 1/8 LSB of a coefficient.
+which is 1/8 LSB of a coefficient. The bound is inclusive and is reached:
+the model's own test (``python3 model/test_model.py``) finds a worst error
+of exactly 1/8 LSB over ``SX`` and ``SY`` from 4 to 8.
 
 Multiply array. With ``TAPS`` = 25 every tap is used. With 21 the corner taps
 0, 4, 20 and 24 are left out::

@@ -21,10 +21,10 @@ latency must never exceed that delay.
 This document is the plan of the block: its units, budgets, floorplan and
 clocking. Ports, registers, frame formats, reset behaviour and the exact
 arithmetic are specified in the Kazoo-DBL interface, and the chip-level rules
-in the Kazoo-DBL integration notes. The figures here are derived from the
-unit estimates below and are not measurements. RTL freeze has not been
-declared, so the outline is an estimate that will be fixed from the first
-routed design. Each run that measures a figure is recorded in runs/.
+in the Kazoo-DBL integration notes. A figure here is derived from the plan's
+unit estimates unless the run that measured it is named. RTL freeze has not
+been declared, so the outline is an estimate that will be fixed from the
+first routed design. Each run that measures a figure is recorded in runs/.
 
 Data flow
 ---------
@@ -96,6 +96,13 @@ Line buffer
   row replaced by the new one. The output side reads the words that the
   window needs, and in steady streaming the input's read serves both sides.
 
+  A line is written to row slot r mod 4, where r is the running row count,
+  carried from frame to frame, and not y. The two trailing rows of a frame
+  are then rows r0 - 2 and r0 - 1 and pair with input rows r0 and r0 + 1 of
+  the next frame just as in streaming. With y mod 4, row 0 of the next frame
+  would overwrite a row that the trailing rows still need whenever H is not a
+  multiple of 4.
+
 Window
   The window registers shift, and the line buffer is read, at the output
   position kept by ``u_line_timing``, not at the input. The two trailing
@@ -148,7 +155,10 @@ Control
   The register ring node runs on ``ring_clk``. The register file, the
   committed configuration and the staged grid word stay in that domain. Every
   crossing into the core is a four-phase request and acknowledge through
-  ``kdb_sync``, with the data held in registers that have no reset. The
+  ``kdb_sync``, with the data held in registers that have no reset. After a
+  reset each side waits for a probe of the other side to be answered before
+  it raises a request. The core copies a grid word and its address when it
+  takes the request, so a ring reset cannot tear a write in progress. The
   configuration passes from the working registers to a committed copy
   (ring), a staged set (core) and a pending bank loaded at the input's start
   of frame, from which each pipeline stage loads its own copy as the frame
@@ -251,9 +261,9 @@ output register is loaded seven edges later.
    * - Input (y+2, x+2) handshake to output (y, x) handshake
      - 8
 
-The 3x3 statistics and the edge measure do not use column x+2, so they start
-a pixel earlier, beside the multiply array, and register their results by
-e4.
+The 3x3 statistics and the edge measure run beside the multiply array from
+P0 and register the coring decision and the blend weight by e4, so they need
+no early start.
 
 Let L be the input line period in cycles and k the number of cycles between
 pixels within a line. Input (y+2, x+2) arrives 2L + 2k cycles after input
@@ -291,13 +301,23 @@ in. Output (H-1, x) is issued at most (W-1-x)k + W + x + 3 cycles after input
 (H-1, x), so its latency is at most Wk + W + 10, which is below 2L + 10
 because L is at least Wk.
 
+Every run that checks latency asserts it for every output (section
+Verification). ``test=workload`` and ``test=partial`` measure a worst of 8
+cycles from the handshake of input (y+2, x+2), at full rate and at one pixel
+in four. At W = 4,096 and full rate, ``test=wide`` measures a luma latency of
+8,202 cycles (2L + 10) against the bound of 8,208. The last two rows and
+columns stay at least 6 cycles inside 2L + 16 at full rate (``test=wide``)
+and at least 3 cycles inside their bound in ``test=partial``.
+
 The credit loop sets the FIFO depth. A credit taken at issue is returned at
 the output handshake, 8 cycles later at the earliest, and can be used again
-one cycle after that, so 9 credits sustain one issue a cycle. We hold 16
-credits and 16 FIFO entries. The spare 7 let the downstream stage hold each
-output for up to 7 cycles at full rate without slowing the stream (waiting
-for its chroma takes 6). Because every issued position owns an entry, the
-FIFO can never overflow when ``m_axis_tready`` falls.
+one cycle after that, so 9 credits sustain one issue a cycle. We hold 16 FIFO
+entries. The credit flag to the line timing is a register, so it is raised
+only while two credits are free, and at most 15 positions are in flight. The
+6 spare credits let the downstream stage hold an output for up to 6 cycles at
+full rate without stopping the issue (waiting for its chroma takes 6), and
+the throughput is unchanged. Because every issued position owns an entry,
+the FIFO can never overflow when ``m_axis_tready`` falls.
 
 Throughput is one pixel per cycle, with no bubble at line or frame
 boundaries, for frames of a fixed size. A frame that changes the size waits
@@ -322,7 +342,8 @@ Memories
      - ``fakeram_256x64``
      - 12
      - 3 x 64 bits a bank
-     - 12.5% streaming, 18.75% at most
+     - 12.3% average, 14.5% on one bank at W = 68, 31.25% in the worst 16
+       cycles
    * - Grid, even and odd node rows
      - ``fakeram_256x128``
      - 2
@@ -333,10 +354,40 @@ Line-buffer duty. A bank holds every fourth column group, so at one pixel a
 cycle it is addressed once every 16 cycles. In steady streaming it sees one
 read, shared by both sides, and one write, which is 2 accesses in 16 cycles
 or 12.5%. When the input and output positions run apart (trailing rows with
-the next frame arriving, or backpressure) the output side needs a read of its
-own, so a bank sees at most 3 accesses in 16 cycles, which is 18.75%. The
-three macros of a bank are enabled together. The limit of 50% for any
-line-buffer macro at full rate therefore has 31 points of margin.
+the next frame arriving, or backpressure) the output side needs reads of its
+own. The plan's bound of 3 accesses a bank in 16 cycles does not hold for
+every width. The worst 16-cycle windows measured are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Accesses in 16 cycles
+     - Duty in the window
+   * - W a multiple of 16
+     - 3
+     - 18.75%
+   * - W 8 or 12 mod 16
+     - 4
+     - 25%
+   * - W 4 mod 16
+     - 5
+     - 31.25%
+   * - Frame rows 0 and 1 after the trailing rows ran ahead, any W
+     - up to 5
+     - 31.25%
+
+The average duty a bank at full rate is 12.3%, and 14.5% on the bank that
+holds the extra column group at W = 68. At one pixel in four it is 3.3%. The
+three macros of a bank are enabled together. The averages stay under the
+18.75% (19%) that the IR analysis plans for, and the worst window stays under
+the limit of 50% for any line-buffer macro at full rate. These counts were
+measured in simulation of the RTL while the line timing was written, outside
+the testbench runs, and no recorded run repeats them yet. Every testbench run
+uses a width that is a multiple of 16, so the 4- and 5-access cases are not
+exercised by a run. The power script, which will count the duty of every
+macro, has not run yet.
 
 Grid duty. A line reads node columns 0 to W / 2^SX (rounded up), which is
 W / 2^SX + 1 columns, and each column takes two words from each macro, so each grid macro
@@ -497,8 +548,9 @@ section Power and IR).
 SRAM power in the IR analysis is 2.0 mW for each 256x64 and 3.0 mW for each
 256x128 when enabled every cycle, scaled by the enable duty that the power
 script counts in the same simulation. At full rate the line buffer then adds
-12 x 2.0 x 0.125 = 3.0 mW streaming and 4.5 mW at 18.75%. The grid adds at
-most 2 x 3.0 x 0.156 = 0.94 mW.
+12 x 2.0 x 0.123 = 3.0 mW at the measured average duty and 4.5 mW at the
+planned 18.75%, which covers the 14.5% bank. The grid adds at most 2 x 3.0 x
+0.156 = 0.94 mW.
 
 Clock tree
 ----------
@@ -507,8 +559,12 @@ Clock tree
 placed high in the tree, one per pipeline stage group and one per SRAM bank,
 with enables registered a cycle ahead so that the gate's enable path is never
 the critical one. The input register cannot know its enable a cycle ahead, so
-it stays ungated. The SRAM clock pins hang on the same branches as their read
-registers, which roughly halves the hold buffers on the 1,164 SRAM inputs.
+it stays ungated. The interpolator's accumulator gates are the other
+exception. Their enable comes from ``issue_valid`` through a few gates,
+because the issue is not known a cycle earlier, so that enable path must meet
+the gate's setup within the issue cycle. The SRAM clock pins hang on the same
+branches as their read registers, which roughly halves the hold buffers on
+the 1,164 SRAM inputs.
 Registers on port paths (the ``s_axis_*`` and ``m_axis_*`` registers) must lie
 within 30 ps of the mean clock arrival, because the port budgets count from
 that mean. ``ring_clk`` drives a small tree in the north-east corner. The
@@ -517,34 +573,57 @@ synchronizers of each crossing stand beside the receiving logic.
 Size
 ----
 
+The plan estimated synthesized cells per group of units. The counts below
+come from the first synthesis run of the trial netlist (``TAPS`` = 25), which
+has 42,487 cells.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 16 44
 
    * - Unit
-     - Synthesized cells (estimate)
+     - Estimate
+     - First synthesis
    * - Multiply array, 25 taps
      - 20,000
+     - 11,055
    * - Coefficient interpolator
      - 7,000
-   * - Line-buffer control and window
-     - 5,000
+     - 12,113
+   * - Grid store
+     - not estimated
+     - 912
    * - Noise control
      - 6,000
+     - 5,108
+   * - Line-buffer control and window
+     - 5,000
+     - 5,659 (line buffer 3,577, window 2,082)
    * - Stream input, output and line timing
      - 2,000
+     - 3,516 (line timing 1,995, stream out 955, stream in 566)
    * - Ring node, registers and crossings
      - 3,000
+     - 3,783 (registers 1,783, crossings 1,759, ring node 241)
    * - BIST
      - 2,000
+     - 191
+   * - Outside the units above
+     -
+     - 150
    * - Total
      - 45,000
+     - 42,487
+
+The interpolator is about 5,000 cells over its estimate, mostly the 4,000
+flops of its four blend lanes and queued entries. The multiply array is about
+9,000 cells under, so the total stays within the estimate.
 
 Scan, the clock tree and hold repair may add up to 9,000 cells, most of them
-hold buffers on the SRAM inputs, so 25 taps may place near 54,000 cells.
-Cells are counted at the first synthesis and again at the first placement,
-and ``TAPS`` is then set to the value (21 or 25) that comes nearest 50,000
-placed cells. The counts are recorded in runs/.
+hold buffers on the SRAM inputs. Cells are counted again at the first
+placement, and ``TAPS`` is then set to the value (21 or 25) that comes
+nearest 50,000 placed cells. The placement count has not been recorded yet,
+so ``TAPS`` stays 25 until then.
 
 Threshold voltages: SLVT cells are at most 28% of the placed standard cells,
 counted without tap, fill and decap cells. LVT cells are unrestricted.
@@ -621,37 +700,76 @@ model and is selected by ``+test=NAME``.
    * - Run
      - Stimulus and checks
    * - ``workload``
-     - Full-rate high-detail frames, every tap nonzero. Per-pixel latency,
-       throughput figure, activity for power
+     - Three back-to-back 128 x 24 high-detail frames at full rate with every
+       tap nonzero, a 3,000-cycle vertical blank, then two frames at one
+       pixel in four. Latency of every output, throughput figure, and the
+       full-load, idle and partial-load windows for power
    * - ``partial``
-     - One pixel in four. Per-pixel latency at the bound
+     - 64 x 16 frames at one pixel in four and one at one pixel in seven.
+       Latency of every output
    * - ``blanking``
-     - Long and zero vertical blank, start of frame after a long blank
+     - 96 x 20 frames after vertical blanks of 3,000, 0, 144 (start of frame
+       during the trailing rows), 20 and 6,000 cycles, then a frame with a
+       17-cycle horizontal blank and random gaps within lines. Latency of
+       every output
    * - ``backpressure``
-     - Long ``m_axis_tready`` stalls, also during the trailing rows with no
-       vertical blank. No pixel lost or repeated
+     - Back-to-back 160 x 16 frames with ``m_axis_tready`` low for 600
+       cycles in the trailing rows while the next frame arrives, for 2W + 40
+       cycles across all trailing rows, for 900 cycles mid-frame, in random
+       short stalls and on every other cycle. Outputs checked, latency not
+       checked
    * - ``frames``
-     - Back-to-back frames with new noise settings and table each frame, a
-       width change, commits between a start of frame and its first output,
-       a start of frame during the trailing rows
+     - 64 x 16 and 96 x 16 frames, each on a set of random noise settings
+       and table committed during the frame before, with one width change
+       and one spacing change, and a commit between a start of frame and its
+       first output
    * - ``resets``
-     - Each reset alone in mid-traffic, between clock edges, shorter than a
-       period of the other clock, during a commit, a grid write and a BIST
-       start, and an access in the first cycle after each reset
+     - A core reset and a ring reset in mid-traffic, a whole ring frame
+       during a ring reset, a ring reset during and right after a
+       ``GRID_WRITE``, a two-cycle core reset with a ``GRID_WRITE`` pending,
+       each reset during a ``COMMIT`` and during a ``BIST_START``, a core
+       reset after a ring reset (held until ``COMMIT``), and a core reset
+       during a ``COMMIT`` with ``core_clk`` stopped. Pixels are offered
+       through two of the core resets, from the first cycle after them.
+       Every reset edge falls between clock edges, and any handshake or ring
+       byte while a domain is in reset fails the run
    * - ``wide``
-     - 4,096-pixel lines at SX = 8
+     - One 4,096 x 16 frame at SX = 8 on a full 17 x 13 grid. Latency of
+       every output
    * - ``bist``
-     - BIST at idle and requested while pixels stream, grid reloaded after it
+     - BIST at idle, a second ``BIST_START`` answered ``BUSY``, a frame
+       offered during the test, held until it ends and checked on the
+       all-zero grid, ``BIST_DONE`` and ``BIST_RESULT``, then the grid
+       reloaded and a frame checked
    * - ``bist_fault``
-     - BIST with a fault injected into the last macro tested
+     - As ``bist`` with bit 0 of every read of the odd grid macro stuck at 1.
+       ``BIST_RESULT`` bit 13, ``BIST_FAIL`` in the first ``STATUS`` read
+       that shows ``BIST_DONE``, and a frame checked with the stuck bit
    * - ``errors``
-     - Short and long lines, a frame one line short, early and missing start
-       of frame
+     - 64 x 16 frames with a short line, a long line, a missing ``TUSER``, a
+       frame cut after seven lines by the next ``TUSER``, a short last line,
+       and a long line cut by the next ``TUSER``, each followed by a correct
+       frame. Each flag read, cleared and read again, outputs against the
+       model, latency not checked
    * - ``flat256``
-     - Flat field at spacing 256 on both axes
+     - Flat 320 x 16 frames at three levels, at spacing 256 on both axes
    * - ``ring``
-     - Hop addressing, every command and response, BUSY, BAD_ADDRESS, unknown
-       commands, cut frames
+     - Every register written and read with four patterns, writes to
+       read-only registers, unused addresses and bad grid addresses,
+       ``BUSY`` for ``COMMIT`` and ``GRID_WRITE`` with ``core_clk`` stopped,
+       unknown commands, frames for other nodes, cut frames, bytes after
+       RESP and frames one idle cycle apart, then a frame that shows which
+       grid writes landed
+
+The testbench leaves these cases open:
+
+* Every run uses a width that is a multiple of 16 and a height that is a
+  multiple of 4. The 4- and 5-access bank windows and the case that the row
+  slot rule exists for are therefore not exercised.
+* The bound from a core reset to ``s_axis_tready`` (Kazoo-DBL interface,
+  section Resets) is measured in ``test=resets`` but not asserted.
+* No run stops ``core_clk`` across a ring reset followed by a
+  ``GRID_WRITE``.
 
 The findings of the plan review and the runs that cover them are listed in
 the Kazoo-DBL design review.
