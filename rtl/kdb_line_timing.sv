@@ -315,10 +315,14 @@ module kdb_line_timing (
       bank_ce[b] = out_read[b] | ((write_fire | own_read) & (write_group[1:0] == b[1:0]));
       bank_we[b] = write_fire & (write_group[1:0] == b[1:0]);
       bank_word[b] = own_read & (write_group[1:0] == b[1:0]);
-      bank_addr[8*b +: 8] = write_group[9:2];
-    end
-    if (prefetch_fire) begin
-      bank_addr[8*prefetch_group[1:0] +: 8] = out_address;
+      // Select the prefetch bank by comparison, not by a variable part-select
+      // on the left. Yosys writes that as a part-select with a negative base,
+      // which Verilator reads as base zero, so the two readings differ.
+      if (prefetch_fire & (prefetch_group[1:0] == b[1:0])) begin
+        bank_addr[8*b +: 8] = out_address;
+      end else begin
+        bank_addr[8*b +: 8] = write_group[9:2];
+      end
     end
     if (start_fire0) begin
       bank_addr[7:0] = 8'd0;
