@@ -1,4 +1,4 @@
-# FLOORPLAN TO DETAILED PLACEMENT
+# FLOORPLAN TO GDS
 # PNR (the layout tool, which takes OpenROAD's command line) and DRAW (the
 # open viewer, run headless) come from the tools' make include.
 
@@ -7,50 +7,112 @@ LAYOUT_NETLIST  ?= $(LAYOUT_DIR)/1_synth.v
 LAYOUT_SDC      ?= constraints/kazoo_dbl_func.sdc
 LAYOUT_SETTINGS := flow/settings.tcl
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
+LAYOUT_REPORTS  := $(LAYOUT_DIR)/reports
+PYTHON_EXE      ?= python3
 
 LAYOUT_ENV = DESIGN_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 
+# Inputs are tracked by content: a stage runs again only when a script, the
+# settings, the SDC or the database that it reads has changed.
+stage_inputs = $(call content,flow/$(1).tcl $(LAYOUT_SETTINGS) $(2))
+
+# Stamps reached through the pattern rules below would count as intermediate
+# files and be deleted after each run.
+.PRECIOUS: $(STAMPS)/%.sha
+
 # Each stage reads the previous database and writes its own. A failed stage
-# leaves its log and no database.
+# leaves its log and no database. The log ends with the stage's wall time.
 define run_layout_stage
 	@mkdir -p $(LAYOUT_LOGS)
+	@start=$$(date +%s); \
 	$(LAYOUT_ENV) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(2).log 2>&1 \
-	  || { tail -40 $(LAYOUT_LOGS)/$(2).log; rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }
+	  || { tail -40 $(LAYOUT_LOGS)/$(2).log; rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }; \
+	echo "stage $(2): wall $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/$(2).log
 endef
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_SETTINGS)
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(call stage_inputs,floorplan,$(LAYOUT_NETLIST)) $(BUILD)/tool_versions.txt
 	$(call run_layout_stage,floorplan,2_1_floorplan)
 
-$(LAYOUT_DIR)/2_2_scan_swap.odb: $(LAYOUT_DIR)/2_1_floorplan.odb flow/scan_swap.tcl
+$(LAYOUT_DIR)/2_2_scan_swap.odb: $(call stage_inputs,scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb)
 	$(call run_layout_stage,scan_swap,2_2_scan_swap)
 
-$(LAYOUT_DIR)/2_3_pdn.odb: $(LAYOUT_DIR)/2_2_scan_swap.odb flow/pdn.tcl
+$(LAYOUT_DIR)/2_3_pdn.odb: $(call stage_inputs,pdn,$(LAYOUT_DIR)/2_2_scan_swap.odb)
 	$(call run_layout_stage,pdn,2_3_pdn)
 
-$(LAYOUT_DIR)/3_1_place.odb: $(LAYOUT_DIR)/2_3_pdn.odb flow/place.tcl $(LAYOUT_SDC)
+$(LAYOUT_DIR)/3_1_place.odb: $(call stage_inputs,place,$(LAYOUT_DIR)/2_3_pdn.odb $(LAYOUT_SDC))
 	$(call run_layout_stage,place,3_1_place)
 
-$(LAYOUT_DIR)/3_2_scan_stitch.odb: $(LAYOUT_DIR)/3_1_place.odb flow/scan_stitch.tcl
+$(LAYOUT_DIR)/3_2_scan_stitch.odb: $(call stage_inputs,scan_stitch,$(LAYOUT_DIR)/3_1_place.odb)
 	$(call run_layout_stage,scan_stitch,3_2_scan_stitch)
 
-$(LAYOUT_DIR)/3_3_detail_place.odb: $(LAYOUT_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl
+$(LAYOUT_DIR)/3_3_detail_place.odb: $(call stage_inputs,detail_place,$(LAYOUT_DIR)/3_2_scan_stitch.odb $(LAYOUT_SDC))
 	$(call run_layout_stage,detail_place,3_3_detail_place)
 
 $(LAYOUT_DIR)/3_3_detail_place.def $(LAYOUT_DIR)/3_3_detail_place.v: $(LAYOUT_DIR)/3_3_detail_place.odb
 
-# CHECKS AND PICTURE
-$(LAYOUT_DIR)/floorplan_check.txt: $(LAYOUT_DIR)/3_3_detail_place.def scripts/check_floorplan.py $(LAYOUT_SETTINGS)
-	python3 scripts/check_floorplan.py $< --json $(LAYOUT_DIR)/floorplan_check.json > $@.tmp \
+# CLOCK TREE, ROUTING AND FINISH
+$(LAYOUT_DIR)/4_1_cts.odb: $(call stage_inputs,4_1_cts,$(LAYOUT_DIR)/3_3_detail_place.odb $(LAYOUT_SDC))
+	$(call run_layout_stage,4_1_cts,4_1_cts)
+
+$(LAYOUT_DIR)/5_1_groute.odb: $(call stage_inputs,5_1_groute,$(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_SDC))
+	$(call run_layout_stage,5_1_groute,5_1_groute)
+
+$(LAYOUT_DIR)/5_2_droute.odb: $(call stage_inputs,5_2_droute,$(LAYOUT_DIR)/5_1_groute.odb $(LAYOUT_SDC))
+	$(call run_layout_stage,5_2_droute,5_2_droute)
+
+$(LAYOUT_DIR)/6_final.odb: $(call stage_inputs,6_final,$(LAYOUT_DIR)/5_2_droute.odb $(LAYOUT_SDC))
+	$(call run_layout_stage,6_final,6_final)
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+
+# The fakeram macros have no layout in the kit and stay empty cells.
+CELL_GDS = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+$(LAYOUT_DIR)/6_final.gds: $(call content,$(LAYOUT_DIR)/6_final.def scripts/merge_gds.py $(LAYOUT_SETTINGS))
+	$(PYTHON_EXE) scripts/merge_gds.py --settings $(LAYOUT_SETTINGS) --tech $(LAYER_TECH) \
+	  $(addprefix --gds ,$(CELL_GDS)) --def $(LAYOUT_DIR)/6_final.def --output $@ \
+	  > $(LAYOUT_LOGS)/6_gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	@tail -3 $(LAYOUT_LOGS)/6_gds.log
+
+# REPORTS
+# Each stage is timed in the functional mode, in a fresh session for each
+# corner: setup at SS, hold at FF.
+LAYOUT_STAGES = 4_1_cts 5_1_groute 5_2_droute 6_final
+
+$(LAYOUT_REPORTS)/%.txt: $(call content,flow/report.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/%.odb)
+	@mkdir -p $(LAYOUT_REPORTS)
+	@for corner in slow fast; do \
+	  $(LAYOUT_ENV) REPORT_STAGE=$* REPORT_CORNER=$$corner $(PNR) -exit flow/report.tcl \
+	    > $(LAYOUT_REPORTS)/$*_$$corner.log 2>&1 || { tail -30 $(LAYOUT_REPORTS)/$*_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^report ' $(LAYOUT_REPORTS)/$*_slow.log $(LAYOUT_REPORTS)/$*_fast.log > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
+
+# CHECKS AND PICTURES
+$(LAYOUT_DIR)/floorplan_check.txt: $(call content,$(LAYOUT_DIR)/3_3_detail_place.def scripts/check_floorplan.py $(LAYOUT_SETTINGS))
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/3_3_detail_place.def --json $(LAYOUT_DIR)/floorplan_check.json > $@.tmp \
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
 
-$(LAYOUT_DIR)/3_3_detail_place.png: $(LAYOUT_DIR)/3_3_detail_place.def scripts/layout_image.tcl
-	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(DRAW) scripts/layout_image.tcl > $(LAYOUT_LOGS)/image.log 2>&1 \
-	  || { tail -20 $(LAYOUT_LOGS)/image.log; exit 1; }
+LAYOUT_IMAGE_WIDTH ?= 1800
 
-.PHONY: floorplan place floorplan-check layout-image
+$(LAYOUT_DIR)/%.png: $(call content,scripts/layout_image.tcl $(LAYOUT_DIR)/%.def)
+	LAYOUT_DEF=$(LAYOUT_DIR)/$*.def LAYOUT_PNG=$@ LAYOUT_IMAGE_WIDTH=$(LAYOUT_IMAGE_WIDTH) \
+	  $(DRAW) scripts/layout_image.tcl > $(LAYOUT_LOGS)/image_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/image_$*.log; exit 1; }
+
+.PHONY: floorplan place cts groute droute final gds floorplan-check layout-image route-image layout-reports
 floorplan: $(LAYOUT_DIR)/2_3_pdn.odb
 place: $(LAYOUT_DIR)/3_3_detail_place.odb
+cts: $(LAYOUT_DIR)/4_1_cts.odb
+groute: $(LAYOUT_DIR)/5_1_groute.odb
+droute: $(LAYOUT_DIR)/5_2_droute.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
 floorplan-check: $(LAYOUT_DIR)/floorplan_check.txt
 layout-image: $(LAYOUT_DIR)/3_3_detail_place.png
+route-image: $(LAYOUT_DIR)/6_final.png
+layout-reports: $(addprefix $(LAYOUT_REPORTS)/,$(addsuffix .txt,$(LAYOUT_STAGES)))

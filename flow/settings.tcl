@@ -33,6 +33,19 @@ foreach vt $vt_flavors {
 }
 lappend slow_libs {*}$macro_libs
 
+# Hold is repaired against the fast corner (FF, 0.77 V, 0 C) as well. The
+# SRAMs have one view, which serves both corners.
+set fast_libs {}
+foreach vt $vt_flavors {
+  set flavor [dict get {L LVT SL SLVT R RVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}_FF_nldm_2*.lib.gz]
+  }
+  lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib
+}
+lappend fast_libs {*}$macro_libs
+set rc_rules $platform_dir/rcx_patterns.rules
+
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
@@ -132,3 +145,39 @@ set scan_band_height 2.7                    ;# ten rows a band when ordering a c
 # Synchronizer first stages and reset synchronizers may sit inside a chain,
 # never at either end of one.
 set scan_end_exclude {*stage1* *rst_sync* *rst_in_ring* *rst_in_core*}
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, but the trunks run on M5
+# (19 ohm/um), so the tree is estimated on M5.
+set clock_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 30                         ;# ps; port registers must lie within 30 ps of their mean
+set cts_max_slew 60                         ;# ps at the slow corner
+set sram_clock_pin clk
+set clock_leaf_buffer BUFx4_ASAP7_75t_L     ;# SRAM clock pins and gated clocks left without a tree
+set sram_clock_lateness 10                  ;# ps an SRAM may be clocked after the mean register
+
+# TIMING REPAIR
+# The SRAM views ask 50 ps of hold at every input, and a wire estimate is
+# not yet the extraction, so hold repair keeps a margin.
+set setup_margin 10                         ;# ps
+set hold_margin 10                          ;# ps
+set hold_buffer_percent 20
+
+# GLOBAL ROUTE
+set clock_min_routing_layer M4
+set clock_max_routing_layer M7
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.05 M7 0.05}
+set groute_margin_setup 5                   ;# ps
+set groute_margin_hold 10                   ;# ps
+
+# DETAILED ROUTE
+set droute_end_iter 64
+set droute_seed 1
+
+# FINISH
+set filler_masters {}
+foreach vt $vt_flavors {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
