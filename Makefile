@@ -45,7 +45,7 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/early/synth
 
 # LAYOUT
-LAYOUT_GOAL ?= place
+LAYOUT_GOAL ?= gds
 include flow/layout.mk
 
 PLACED_DEF     ?= $(LAYOUT_DIR)/3_3_detail_place.def
