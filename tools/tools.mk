@@ -73,3 +73,16 @@ define equiv_recipe
 	@(cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > run.log 2>&1); status=$$?; \
 	  grep 'Verdict' $(2)/run.log || tail -20 $(2)/run.log; exit $$status
 endef
+
+# SIMULATION
+# $(1): sources, $(2): cell libraries (their modules are taken only where
+# used), $(3): top modules, $(4): plusargs, $(5): log, $(6): limit in seconds.
+# The exit code is appended to the log, so that the script reading it sees a
+# crash or a time-out. Specify blocks are off: the kit's cell models then run
+# with zero delay from unknown states.
+SIM_THREADS = 4
+
+define sim_run
+	timeout $(6) $(SIM) sim --threads $(SIM_THREADS) -nospecify $(addprefix -v ,$(2)) \
+	  $(addprefix --top ,$(3)) $(1) $(4) > $(5) 2>&1; echo "simulator exit $$?" >> $(5)
+endef
