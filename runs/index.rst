@@ -1,0 +1,39 @@
+Runs
+====
+
+One row a run that decided something. Timing is setup at SS and hold at FF in
+``func``; area is standard-cell area without fill, decap and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - 000
+     - 0bd0ce1
+     - Detailed placement
+     - -14.1 (ideal clocks)
+     - -19.2
+     - not timed
+     - 1 edge (estimate)
+     - 
+     - 7,128 with taps
+     - 000_trial_netlist.rst
+   * - 001
+     - a273998
+     - GDS
+     - +53.4 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 7,733
+     - 001_first_route.rst
