@@ -1,0 +1,105 @@
+# PROJECT CHECKS
+# Targets of the specification that the sign-off does not measure. Each check
+# prints a PASS or FAIL line per item and a summary. A missing input, an
+# unparsed line, a crash or a time-out fails it.
+
+SCRIPTS_OUT ?= build/scripts
+
+# The final layout is taken once it exists, else the placed one.
+CHECK_STAGE   ?= $(if $(wildcard $(LAYOUT_DIR)/6_final.def),6_final,3_3_detail_place)
+CHECK_DEF     ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
+CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
+CHECK_SPEF    ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE).spef)
+SCAN_CHAINS   ?= $(LAYOUT_DIR)/scan_chains.txt
+
+.PHONY: project-checks scan-shift-sim xprop-sim power sram-duty design-targets
+project-checks: scan-shift-sim xprop-sim power sram-duty design-targets
+
+# CELL MODELS
+# The kit models RVT cells only. The same behaviour serves the LVT and SLVT
+# names, so a renamed copy is made outside the repository.
+KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS     = $(SCRIPTS_OUT)/cells/asap7_cells.v
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	for flavor in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(KIT_CELL_MODELS)/asap7sc7p5t_*.v $(KIT_CELL_MODELS)/empty.v; \
+	done > $@.tmp
+	mv $@.tmp $@
+
+SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+
+# $(1): checking command, $(2): result file. The result is kept and shown.
+define report
+	$(1) > $(2); status=$$?; cat $(2); exit $$status
+endef
+
+# SCAN SHIFT
+SCAN_DIR = $(SCRIPTS_OUT)/scan_shift
+
+scan-shift-sim: $(CHECK_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/sim.log
+	python3 scripts/scan_shift_sim.py pattern --chains $(SCAN_CHAINS) --pattern $(SCAN_DIR)/pattern.hex > $(SCAN_DIR)/plusargs
+	$(call sim_run,$(CHECK_NETLIST) $(SRAM_MODELS) scripts/scan_shift_tb.sv,$(CELL_MODELS),scan_shift_tb,$$(cat $(SCAN_DIR)/plusargs),$(SCAN_DIR)/sim.log,600)
+	$(call report,python3 scripts/scan_shift_sim.py check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/sim.log,$(SCAN_DIR)/result.txt)
+
+# UNKNOWN CONTROL OUTPUTS
+# Four-state runs of the RTL under the bench, which applies both resets at
+# time zero and then carries frames, ring traffic and mid-run resets.
+XPROP_DIR   = $(SCRIPTS_OUT)/xprop
+XPROP_CASES = workload ring resets
+XPROP_LOGS  = $(foreach case,$(XPROP_CASES),$(XPROP_DIR)/$(case).log)
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Every run starts afresh, so that a log left by a crash is never read again.
+$(XPROP_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS) scripts/xprop_monitor.sv FORCE
+	@mkdir -p $(@D)
+	$(call sim_run,$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) scripts/xprop_monitor.sv,$(CELL_MODELS),kazoo_dbl_tb xprop_monitor,+test=$*,$@,300)
+
+xprop-sim: $(XPROP_LOGS)
+	$(call report,python3 scripts/xprop_sim.py $(XPROP_LOGS),$(XPROP_DIR)/result.txt)
+
+# WORKLOAD ACTIVITY
+# The bench's workload run on the netlist. The first run finds the windows
+# from its FIGURE lines. The second dumps the top level's nets in each window
+# and counts SRAM enables. Its dump is cut into one file a window, in which
+# every cell pin is declared on its net, as the DEF connects them.
+WORKLOAD_DIR     = $(SCRIPTS_OUT)/workload
+WORKLOAD_SOURCES = $(CHECK_NETLIST) $(BENCH_FILES) $(SRAM_MODELS)
+WORKLOAD_CASE    = $(wildcard tests/cases/workload/*.hex)
+
+$(WORKLOAD_DIR)/windows.txt: $(WORKLOAD_SOURCES) $(WORKLOAD_CASE) $(CELL_MODELS) scripts/activity.py
+	@mkdir -p $(@D)
+	$(call sim_run,$(WORKLOAD_SOURCES),$(CELL_MODELS),kazoo_dbl_tb,+test=workload,$(WORKLOAD_DIR)/windows.log,900)
+	python3 scripts/activity.py windows $(WORKLOAD_DIR)/windows.log > $@.tmp
+	mv $@.tmp $@
+
+$(WORKLOAD_DIR)/activity.log: $(WORKLOAD_DIR)/windows.txt $(CHECK_DEF) scripts/activity.py scripts/activity_dump.sv \
+                              scripts/sram_duty_probe.sv
+	$(call sim_run,$(WORKLOAD_SOURCES) scripts/activity_dump.sv scripts/sram_duty_probe.sv,$(CELL_MODELS),kazoo_dbl_tb activity_dump,+test=workload $$(cat $<) +dump_file=$(WORKLOAD_DIR)/workload.vcd,$@.tmp,1800)
+	python3 scripts/activity.py same $@.tmp --windows $<
+	python3 scripts/activity.py split $(WORKLOAD_DIR)/workload.vcd --def $(CHECK_DEF) --windows $< --out $(WORKLOAD_DIR)
+	rm -f $(WORKLOAD_DIR)/workload.vcd
+	mv $@.tmp $@
+
+# POWER
+# Extracted parasitics come from a SPEF where the layout wrote one, else from
+# extraction of the routed DEF, else from the placement estimate.
+POWER_DIR        = $(SCRIPTS_OUT)/power
+POWER_PARASITICS ?= $(if $(CHECK_SPEF),spef,$(if $(filter 6_final,$(CHECK_STAGE)),extract,estimate))
+
+power: $(WORKLOAD_DIR)/activity.log $(CHECK_DEF) $(CHECK_SPEF) scripts/power.tcl constraints/kazoo_dbl_func.sdc
+	@mkdir -p $(POWER_DIR)
+	$(call report,python3 scripts/power.py --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --parasitics $(POWER_PARASITICS) \
+	  --sdc constraints/kazoo_dbl_func.sdc --activity $(WORKLOAD_DIR) --reports $(POWER_DIR),$(POWER_DIR)/result.txt)
+
+# SRAM DUTY
+sram-duty: $(WORKLOAD_DIR)/activity.log
+	$(call report,python3 scripts/sram_duty.py $< --netlist $(CHECK_NETLIST),$(WORKLOAD_DIR)/sram_duty.txt)
+
+# DESIGN TARGETS
+design-targets: $(CHECK_DEF) $(CHECK_NETLIST) scripts/check_floorplan.py $(LAYOUT_SETTINGS)
+	@mkdir -p $(SCRIPTS_OUT)
+	$(call report,python3 scripts/design_targets.py $(CHECK_DEF) --netlist $(CHECK_NETLIST),$(SCRIPTS_OUT)/design_targets.txt)
