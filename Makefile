@@ -74,10 +74,9 @@ cases-check:
 	python3 model/gen_cases.py --check
 
 # CI
-# Every step runs, and the summary counts them. The function checks add
-# mutants once the testbench passes.
+# Every step runs, and the summary counts them.
 CI_OUT := build/ci
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-function model-test cases-check ci-place ci-equiv ci-early ci-floorplan
 
 ci-function:

@@ -31,6 +31,7 @@ OP_ASSERT_OUT_BELOW = 0x0D
 OP_STEP = 0x0E
 OP_END = 0x0F
 OP_CHECK_CAPTURE = 0x10
+OP_TEST_MODE = 0x11
 
 MAGIC = 0x4B444231
 FLAG_WORKLOAD = 1
@@ -101,10 +102,11 @@ class Case:
         self.op(OP_RELEASE)
 
     def reset(self, ring_domain, length, phase=100, armed=False, delay=1, release_gate=False,
-              timed=False):
-        # phase is the fall and rise point within the clock period, in 1/256
+              timed=False, bound_ready=False):
+        # phase is the fall and rise point within the clock period, in 1/256. bound_ready marks
+        # a core reset that meets the interface's conditions for the time to s_axis_tready.
         argument = (int(ring_domain) << 48) | (int(armed) << 40) | (int(release_gate) << 41)
-        argument |= int(timed) << 42
+        argument |= int(timed) << 42 | int(bound_ready) << 43
         argument |= (delay & 0xFF) << 32 | (length & 0xFFFF) << 16 | (phase & 0xFF)
         self.op(OP_RESET, argument)
         if not armed:
@@ -257,9 +259,15 @@ class Case:
     # PIXEL STREAM
 
     def frame(self, pixels, cfg=None, gate=False, idle=0, idle_first=0, stall=0, latency=True,
-              marks=None):
+              marks=None, kept=False, short=None):
+        # short=(y, length): line y ends with TLAST on pixel length - 1 and is filled
         cfg = cfg or self.committed
         height, width = len(pixels), len(pixels[0])
+        if short:
+            latency = False                     # beat numbers no longer follow positions
+            short_y, short_length = short
+            row = pixels[short_y]
+            pixels[short_y] = row[:short_length] + [row[short_length - 1]] * (width - short_length)
         if (width, height) != (cfg.width, cfg.height):
             raise ValueError(f"{self.name}: frame {width} x {height} against {cfg}")
         marks = marks or {}
@@ -267,7 +275,8 @@ class Case:
         self.frame_count += 1
         first_beat = len(self.beats)
         for y, row in enumerate(pixels):
-            for x, pixel in enumerate(row):
+            length = short[1] if short and y == short[0] else width
+            for x, pixel in enumerate(row[:length]):
                 first = x == 0 and y == 0
                 wait = idle_first if first else (idle(y, x) if callable(idle) else idle)
                 marker = 0
@@ -275,8 +284,8 @@ class Case:
                     marker = marks["in_first"]
                 if y == height - 1 and x == width - 1 and "in_last" in marks:
                     marker = marks["in_last"]
-                self.beats.append(self.beat(pixel, first, x == width - 1, gate and first,
-                                            marker, frame_id, wait))
+                self.beats.append(self.beat(pixel, first, x == length - 1, gate and first,
+                                            marker, frame_id, wait, kept))
         rows, columns = model.nodes_needed(width, height, cfg.sx, cfg.sy)
         for row in range(rows):
             for column in range(columns):
@@ -321,9 +330,16 @@ class Case:
         return {"id": frame_id, "first_beat": first_beat, "last_beat": len(self.beats) - 1,
                 "first_out": first_expect, "last_out": len(self.expect) - 1}
 
-    def beat(self, pixel, user, last, gate, marker, frame_id, wait):
+    def stray_beat(self, pixel, gate=True):
+        """A beat without TUSER outside any frame, which the core drops."""
+        self.beats.append(self.beat(pixel, False, False, gate, 0, self.frame_count - 1, 0))
+        self.core_cycles += 1
+        return len(self.beats) - 1
+
+    def beat(self, pixel, user, last, gate, marker, frame_id, wait, kept=False):
+        # A kept beat is still offered after a core reset that drops its frame
         data = (pixel & 0xFFF) | (self.rng.randrange(16) << 12)
-        word = data | (int(user) << 16) | (int(last) << 17) | (int(gate) << 18)
+        word = data | (int(user) << 16) | (int(last) << 17) | (int(gate) << 18) | (int(kept) << 19)
         return word | (marker << 20) | ((frame_id & 0xFFFF) << 24) | (wait << 40)
 
     def expected(self, pixel, user, last, check, marker, bound, reference, wait, edge=False):
@@ -445,6 +461,15 @@ def start(case, cfg, grid):
     case.configure(cfg)
 
 
+def resize(case, cfg, running):
+    """Commits a new frame size once the running frame has started, then opens the gate."""
+    case.wait_in(running["first_beat"])
+    case.program(cfg)
+    case.commit()
+    case.wait_committed()
+    case.release()
+
+
 def run_frames_back_to_back(case, frames, gate_first=True, **options):
     infos = []
     for index, pixels in enumerate(frames):
@@ -520,10 +545,20 @@ def case_blanking():
     case.frame(mixed_frame(rng, width, height), idle_first=20)
     case.frame(mixed_frame(rng, width, height), idle_first=6000)
     # Horizontal blank after every line and random gaps inside lines
-    case.frame(mixed_frame(rng, width, height), idle_first=1,
-               idle=lambda y, x: 17 if x == 0 else (rng.choice((0, 0, 0, 1, 2, 5))))
+    info = case.frame(mixed_frame(rng, width, height), idle_first=1,
+                      idle=lambda y, x: 17 if x == 0 else (rng.choice((0, 0, 0, 1, 2, 5))))
     case.step()
     case.release()
+
+    # Widths of 4, 12 and 8 mod 16 and heights of 2, 1 and 3 mod 4, back to back. The next
+    # frame's first rows meet the trailing rows in the line buffer's row slots and banks.
+    for width, height, count in ((68, 18, 3), (76, 17, 2), (72, 19, 2)):
+        case.step()
+        resize(case, noise_config(width, height, 6, 5), info)
+        for index in range(count):
+            pixels = mixed_frame(rng, width, height) if index % 2 else detail_frame(rng, width, height)
+            info = case.frame(pixels, gate=index == 0, idle_first=0)
+    case.step()
     case.end()
     return case
 
@@ -552,10 +587,32 @@ def case_backpressure():
 
     for index in range(6):
         pixels = mixed_frame(rng, width, height) if index % 2 else detail_frame(rng, width, height)
-        case.frame(pixels, gate=index == 0, stall=stall, latency=False)
+        info = case.frame(pixels, gate=index == 0, stall=stall, latency=False)
     case.core_cycles += 3000
     case.step()
     case.release()
+
+    # W = 68 and H = 18 held in the trailing rows with the next frame arriving, across the end
+    # of a frame, mid-frame and in short stalls
+    width, height = 68, 18
+    def stall_small(frame_id, y, x):
+        if frame_id == 6 and y == height - 2 and x == 30:
+            return 400
+        if frame_id == 7 and y == 4 and x == 60:
+            return 500
+        if frame_id == 7 and y == height - 1 and x == 0:
+            return 2 * width + 40
+        if frame_id == 8:
+            return rng.choice((0, 0, 1, 2, 5, 9)) if rng.randrange(4) == 0 else 0
+        return 0
+
+    case.step()
+    resize(case, noise_config(width, height, 7, 5), info)
+    for index in range(4):
+        pixels = mixed_frame(rng, width, height) if index % 2 else detail_frame(rng, width, height)
+        case.frame(pixels, gate=index == 0, stall=stall_small, latency=False)
+    case.core_cycles += 2000
+    case.step()
     case.end()
     return case
 
@@ -641,7 +698,7 @@ def case_resets():
     info = case.frame(content(), idle_first=0)
     case.release()
     case.wait_in(dropped["first_beat"] + 300)
-    case.reset(False, 6, phase=90)
+    case.reset(False, 6, phase=90, bound_ready=True)
     case.wait_out(info["last_out"])
     case.read_status(0, errors)
 
@@ -704,7 +761,7 @@ def case_resets():
     word0 = case.grid_memory[waddr0]
     case.bist_start()
     case.ring_idle(20)
-    case.reset(False, 2, phase=200, armed=True, delay=2)
+    case.reset(False, 2, phase=200, armed=True, delay=2, bound_ready=True)
     case.grid_write(waddr0, word0, retry=False, trigger=20, lands=False)
     case.reset_wait()
     case.poll_status(lost | bist_pending | grid_pending, lost)
@@ -724,7 +781,7 @@ def case_resets():
     second.noise_offset, second.core_gain, second.edge_shift = 500, 80, 5
     second.blend = tuple(rng.randrange(0, 128) for _ in range(16))
     case.program(second)
-    case.reset(False, 5, phase=110, armed=True, delay=0, release_gate=True)
+    case.reset(False, 5, phase=110, armed=True, delay=0, release_gate=True, bound_ready=True)
     case.commit(trigger_reset=True)
     info = case.frame(content(), gate=True)
     case.reset_wait()
@@ -749,7 +806,7 @@ def case_resets():
 
     # 8. Core reset during a BIST start; the grid is loaded again
     case.step()
-    case.reset(False, 4, phase=128, armed=True, delay=1)
+    case.reset(False, 4, phase=128, armed=True, delay=1, bound_ready=True)
     case.bist_start(trigger=5)
     case.reset_wait()
     case.poll_status(lost | bist_pending, lost)
@@ -804,6 +861,60 @@ def case_resets():
     case.wait_committed()
     case.clear_status(lost)
     case.wait_out(info["last_out"])
+
+    # 12. Core reset in mid-frame with the rest of the frame still offered after it. The core
+    # drops it up to the next TUSER and flags no error.
+    case.step()
+    dropped = case.frame(content(), gate=True, kept=True)
+    info = case.frame(content(), idle_first=0)
+    case.release()
+    case.wait_in(dropped["first_beat"] + 500)
+    case.reset(False, 5, phase=140, bound_ready=True)
+    case.wait_out(info["last_out"])
+    case.read_status(0, errors)
+
+    # 13. Ring reset and then a GRID_WRITE with the core clock stopped. GRID_PENDING holds
+    # until the clock runs, and the next frame reads the new word.
+    case.step()
+    waddr = model.node_address(1, 1)
+    word = legal_word0(rng, case.grid_memory[waddr + 1])
+    case.op(OP_CLOCK_STOP)
+    case.reset(True, 3, phase=60)
+    case.read(model.REG_ID, model.ID_VALUE)
+    case.read_status(0, after_ring_reset)
+    case.grid_write(waddr, word, retry=False)
+    case.registers.status |= grid_pending
+    case.ring_idle(60)
+    case.read_status(grid_pending, after_ring_reset)
+    case.op(OP_CLOCK_START)
+    case.registers.status = 0
+    case.poll_status(grid_pending, 0)
+    case.read_status(0, after_ring_reset)
+    frame_and_drain()
+
+    # 14. After a core reset the ring side sends the committed copy, not the working
+    # registers written since the last COMMIT
+    case.step()
+    case.commit()
+    case.wait_committed()
+    fourth = noise_config(128, 24, 5, 4)
+    fourth.noise_offset, fourth.core_gain, fourth.edge_shift = 100, 200, 2
+    fourth.blend = tuple(rng.randrange(0, 128) for _ in range(16))
+    case.program(fourth)
+    case.reset(False, 4, phase=30, bound_ready=True)
+    case.wait_committed()
+    frame_and_drain()
+
+    # 15. Core reset while a one-pixel line is filled. The rest of its frame is not offered.
+    case.step()
+    cut = case.frame(content(), gate=True, short=(3, 1))
+    info = case.frame(content(), idle_first=0)
+    case.release()
+    case.wait_in(cut["first_beat"] + 3 * width)
+    case.reset(False, 2, phase=100, bound_ready=True)
+    case.wait_out(info["last_out"])
+    case.clear_status(errors)
+    case.read_status(model.STATUS_CONFIGURED, model.STATUS_CONFIGURED | model.STATUS_COMMIT_PENDING)
     case.step()
     case.end()
     return case
@@ -818,9 +929,19 @@ def case_wide():
     case.ring_idle(4)
     case.load_grid(grid, model.GRID_ROWS, model.GRID_COLUMNS)
     case.configure(cfg)
-    case.frame(mixed_frame(rng, 4096, 16), gate=True)
+    info = case.frame(mixed_frame(rng, 4096, 16), gate=True)
     case.step()
     case.release()
+
+    # Lines 2,048 and on, which need bit 11 of every line count, then a short frame that
+    # starts only once the tall one has ended everywhere
+    case.step()
+    resize(case, noise_config(64, 2056, 4, 8), info)
+    info = case.frame(mixed_frame(rng, 64, 2056), gate=True)
+    case.step()
+    resize(case, noise_config(64, 16, 4, 8), info)
+    case.frame(mixed_frame(rng, 64, 16), gate=True)
+    case.step()
     case.end()
     return case
 
@@ -864,8 +985,23 @@ def case_bist(fault):
     if not fault:
         case.wait_out(info["last_out"])
     case.load_grid(grid, 2, 5)
-    case.frame(mixed_frame(rng, 64, 16), gate=True)
+    info = case.frame(mixed_frame(rng, 64, 16), gate=True)
     case.release()
+    case.wait_out(info["last_out"])
+
+    # A second test: BIST_DONE stays 0 from its start until it ends
+    case.step()
+    case.bist_start()
+    case.read_status(pending, done | fail | pending)
+    case.poll_status(done, done)
+    case.read(model.REG_BIST_RESULT, result, 0x3FFF)
+
+    # A ring reset clears BIST_DONE and BIST_RESULT, and the core does not send them again
+    case.step()
+    case.reset(True, 3, phase=90)
+    case.ring_idle(60)
+    case.read_status(0, 0x1F3F)
+    case.read(model.REG_BIST_RESULT, 0, 0x3FFF)
     case.step()
     case.end()
     return case
@@ -915,6 +1051,14 @@ def case_errors():
     # One pixel, two errors: a long line cut by the next frame's TUSER
     segment("early", model.ERR_LONG_LINE | model.ERR_EARLY_SOF, [width] * 6 + [width + 2],
             cut=True)
+    good()
+    # One line short: the missing line is filled and the next frame taken, with no hang
+    segment("early", model.ERR_EARLY_SOF, [width] * (height - 1))
+    good()
+    # An early TUSER that is also TLAST: it waits while the cut frame is filled, then starts a
+    # frame with a one-pixel line
+    segment("early", model.ERR_EARLY_SOF | model.ERR_SHORT_LINE, [width] * 5 + [30], cut=True)
+    segment("short", 0, [1] + [width] * (height - 1))
     good()
 
     # Frames as the stream input forms them
@@ -1089,6 +1233,23 @@ def case_ring():
     for addr in sorted(model.WRITE_MASKS):
         case.read(addr)
     case.read_status(model.STATUS_CONFIGURED, 0x3F)
+
+    # With test_mode at 1 and both reset ports high, a COMMIT crosses to the core, and an
+    # error flag from a pixel without TUSER crosses back
+    case.step()
+    case.op(OP_TEST_MODE, 1)
+    case.ring_idle(8)
+    case.read(model.REG_ID, model.ID_VALUE)
+    case.commit()
+    case.wait_committed()
+    stray = case.stray_beat(rng.randrange(4096))
+    case.release()
+    case.wait_in(stray)
+    case.poll_status(0x0F00, model.ERR_MISSING_SOF)
+    case.clear_status(model.ERR_MISSING_SOF)
+    case.read_status(0, 0x1F00)
+    case.op(OP_TEST_MODE, 0)
+    case.ring_idle(8)
 
     # The frame shows the first grid write taken, the refused and truncated ones not
     case.step()

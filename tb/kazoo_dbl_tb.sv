@@ -5,8 +5,8 @@ module kazoo_dbl_tb;
 
   // CASE LIMITS
   localparam int SCRIPT_DEPTH = 8192;
-  localparam int BEAT_DEPTH = 1 << 17;
-  localparam int EXPECT_DEPTH = 1 << 17;
+  localparam int BEAT_DEPTH = 1 << 18;
+  localparam int EXPECT_DEPTH = 1 << 18;
   localparam int RING_DEPTH = 1 << 15;
   localparam int HEADER_WORDS = 8;
   localparam logic [31:0] MAGIC = 32'h4B44_4231;
@@ -30,6 +30,7 @@ module kazoo_dbl_tb;
   localparam logic [7:0] OP_STEP = 8'h0E;
   localparam logic [7:0] OP_END = 8'h0F;
   localparam logic [7:0] OP_CHECK_CAPTURE = 8'h10;
+  localparam logic [7:0] OP_TEST_MODE = 8'h11;
 
   // SOURCE STATES
   localparam int SOURCE_LOAD = 0;
@@ -88,7 +89,7 @@ module kazoo_dbl_tb;
 
   // CASE DATA
   logic [63:0] script_words [SCRIPT_DEPTH];
-  logic [63:0] beat_words [BEAT_DEPTH];     // 15:0 tdata, 16 tuser, 17 tlast, 18 gate, 23:20 marker, 39:24 frame, 63:40 idle
+  logic [63:0] beat_words [BEAT_DEPTH];     // 15:0 tdata, 16 tuser, 17 tlast, 18 gate, 19 kept, 23:20 marker, 39:24 frame, 63:40 idle
   logic [95:0] expect_words [EXPECT_DEPTH]; // 11:0 pixel, 12 tuser, 13 tlast, 14 latency, 15 edge rule, 19:16 marker, 39:24 bound, 63:40 input, 95:64 stall
   logic [31:0] ring_words [RING_DEPTH];     // 7:0 sent, 15:8 returned, 23:16 care, 24 capture, 25 trigger, 26 idle, 27 through reset
   int unsigned beat_cycle [BEAT_DEPTH];
@@ -191,6 +192,12 @@ module kazoo_dbl_tb;
   int          edge_checked;
   real         mark_ns [16];
   bit          mark_seen [16];
+  bit          ready_watch;                 // a bounded core reset has ended, ready not yet high
+  real         ready_rise_ns;
+  real         ready_bound_ns;
+  real         ready_worst_ns;
+  real         ready_best_ns;
+  int          ready_count;
 
   always @(negedge core_rst_n) begin
     core_catch1 = 1'b0;
@@ -313,10 +320,12 @@ module kazoo_dbl_tb;
         sink_stall = (out_ptr < expect_count) ? expect_words[out_ptr][95:64] : 0;
       end
 
-      // A core reset drops every frame whose start was taken; both sides move past them
+      // A core reset drops every frame whose start was taken; both sides move past them.
+      // Beats marked as kept are still offered, and the core must drop them itself.
       if (core_skip_pending) begin
         core_skip_pending = 1'b0;
-        while (in_ptr < beat_count && int'(beat_words[in_ptr][39:24]) <= last_sof_frame) begin
+        while (in_ptr < beat_count && int'(beat_words[in_ptr][39:24]) <= last_sof_frame
+               && !beat_words[in_ptr][19]) begin
           in_ptr = in_ptr + 1;
           source_state = SOURCE_LOAD;
         end
@@ -485,6 +494,7 @@ module kazoo_dbl_tb;
   bit arm_pending;
   bit arm_ring;
   bit arm_release;
+  bit arm_bound;
   int arm_delay;
   int arm_length;
   int arm_phase;
@@ -493,10 +503,13 @@ module kazoo_dbl_tb;
   // Both edges of the port fall between the domain's clock edges. A ring reset returns when
   // the next byte driven is taken in the first cycle after the reset ends.
   task automatic apply_reset(input bit ring_domain, input int length, input int phase,
-                             input bit release_gate, input bit timed);
+                             input bit release_gate, input bit timed, input bit bound_ready);
     real core_period;
     core_period = core_high_ns + core_low_ns;
     reset_busy = 1'b1;
+    if (ready_watch) begin
+      fail("a core reset began before s_axis_tready rose after the last one");
+    end
     if (timed) begin
       // For a stopped clock: the pulse is timed, not counted in edges
       #(core_period * phase / 256.0);
@@ -528,6 +541,10 @@ module kazoo_dbl_tb;
       end
       #(core_period * phase / 256.0);
       core_rst_n = 1'b1;
+      if (bound_ready) begin
+        ready_rise_ns = $realtime;
+        ready_watch = 1'b1;
+      end
     end
     reset_busy = 1'b0;
   endtask
@@ -539,8 +556,32 @@ module kazoo_dbl_tb;
       wait (arm_pending && trigger_seen);
       trigger_seen = 1'b0;
       repeat (arm_delay) @(posedge ring_clk);
-      apply_reset(arm_ring, arm_length, arm_phase, arm_release, 1'b0);
+      apply_reset(arm_ring, arm_length, arm_phase, arm_release, 1'b0, arm_bound);
       arm_pending = 1'b0;
+    end
+  end
+
+  // READY AFTER A CORE RESET
+  // Timed from the rise of core_rst_n to the rise of s_axis_tready, for the resets that the
+  // script marks as meeting the interface's conditions (configured, both clocks running).
+  always @(posedge s_axis_tready) begin
+    real delay_ns;
+    if (running && ready_watch && !failed && !passed) begin
+      ready_watch = 1'b0;
+      delay_ns = $realtime - ready_rise_ns;
+      ready_count = ready_count + 1;
+      if (delay_ns > ready_worst_ns) begin
+        ready_worst_ns = delay_ns;
+      end
+      if (delay_ns < ready_best_ns) begin
+        ready_best_ns = delay_ns;
+      end
+      $display("reset: s_axis_tready rose %0.3f ns after core_rst_n, bound %0.3f ns (step %0d)",
+               delay_ns, ready_bound_ns, step);
+      if (delay_ns > ready_bound_ns) begin
+        fail($sformatf("s_axis_tready rose %0.3f ns after core_rst_n, bound %0.3f ns", delay_ns,
+                       ready_bound_ns));
+      end
     end
   end
 
@@ -576,6 +617,10 @@ module kazoo_dbl_tb;
     if (edge_checked > 0) begin
       $display("latency: last two rows and columns at least %0d cycles inside 2L + 16, on %0d outputs",
                edge_margin, edge_checked);
+    end
+    if (ready_count > 0) begin
+      $display("reset: s_axis_tready rose %0.3f to %0.3f ns after core_rst_n, on %0d resets, bound %0.3f ns",
+               ready_best_ns, ready_worst_ns, ready_count, ready_bound_ns);
     end
     $display("FIGURE cycles %0d", cycle);
     if (case_flags[0]) begin
@@ -652,6 +697,11 @@ module kazoo_dbl_tb;
       mark_ns[i] = 0.0;
       mark_seen[i] = 1'b0;
     end
+    ready_watch = 1'b0;
+    ready_rise_ns = 0.0;
+    ready_worst_ns = 0.0;
+    ready_best_ns = 1.0e9;
+    ready_count = 0;
     ring_catch1 = 1'b0;
     ring_catch2 = 1'b0;
     ring_held = 1'b0;
@@ -675,6 +725,7 @@ module kazoo_dbl_tb;
     arm_pending = 1'b0;
     arm_ring = 1'b0;
     arm_release = 1'b0;
+    arm_bound = 1'b0;
     arm_delay = 0;
     arm_length = 0;
     arm_phase = 0;
@@ -752,6 +803,7 @@ module kazoo_dbl_tb;
     // Power-on reset, released between edges
     running = 1'b1;
     repeat (10) @(posedge core_clk);
+    ready_bound_ns = 7.0 * RING_PERIOD_NS + 4.0 * (core_high_ns + core_low_ns);  // core reset to ready
     #((core_high_ns + core_low_ns) * 0.37);
     core_rst_n = 1'b1;
     @(posedge ring_clk);
@@ -808,6 +860,7 @@ module kazoo_dbl_tb;
           if (argument[40]) begin
             arm_ring = argument[48];
             arm_release = argument[41];
+            arm_bound = argument[43];
             arm_delay = int'(argument[39:32]);
             arm_length = int'(argument[31:16]);
             arm_phase = int'(argument[7:0]);
@@ -815,7 +868,7 @@ module kazoo_dbl_tb;
             arm_pending = 1'b1;
           end else begin
             apply_reset(argument[48], int'(argument[31:16]), int'(argument[7:0]), argument[41],
-                        argument[42]);
+                        argument[42], argument[43]);
           end
         end
         OP_RESET_WAIT: begin
@@ -843,6 +896,9 @@ module kazoo_dbl_tb;
         OP_STEP: begin
           step = int'(argument[31:0]);
         end
+        OP_TEST_MODE: begin
+          test_mode = argument[0];
+        end
         OP_CHECK_CAPTURE: begin
           if ((capture & argument[47:24]) !== argument[23:0]) begin
             fail($sformatf("returned %h under mask %h, expected %h", capture, argument[47:24],
@@ -853,6 +909,9 @@ module kazoo_dbl_tb;
           wait ((in_ptr >= beat_count && out_ptr >= expect_count) || failed);
           repeat (300) @(posedge core_clk);
           repeat (4) @(posedge ring_clk);
+          if (ready_watch) begin
+            fail("s_axis_tready never rose after the last core reset");
+          end
           if (!failed) begin
             report_figures();
           end
