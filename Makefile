@@ -47,6 +47,7 @@ early-synth: $(SYNTH_NETLIST)
 # LAYOUT
 LAYOUT_GOAL ?= gds
 include flow/layout.mk
+include scripts/scripts.mk
 
 PLACED_DEF     ?= $(LAYOUT_DIR)/3_3_detail_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_detail_place.v
@@ -63,8 +64,11 @@ equiv: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(call equiv_recipe,$(EQ_NETLIST),$(BUILD)/equiv/$(basename $(notdir $(EQ_NETLIST))),$(BUILD)/syn/stages)
 
 # SIGN-OFF
+# The project's own checks run after the command, whatever its verdict, and
+# the target fails if either fails.
 signoff: all
-	signoff run $(CONFIG) -j 4 --out build/signoff/$(TOP)
+	status=0; signoff run $(CONFIG) -j 4 --out build/signoff/$(TOP) || status=1; \
+	  $(MAKE) project-checks || status=1; exit $$status
 
 # MODEL
 model-test:
