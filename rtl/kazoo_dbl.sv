@@ -230,6 +230,7 @@ module kazoo_dbl (
   kdb_line_timing u_line_timing (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_accept           (in_accept),
     .in_accept_first     (in_accept_first),
@@ -438,6 +439,7 @@ module kazoo_dbl (
   kdb_regs u_regs (
     .clk                    (ring_clk),
     .rst_n                  (ring_rst_sync_n),
+    .scan_en                (scan_en),
     .reg_write              (reg_write),
     .reg_addr               (reg_addr),
     .reg_wdata              (reg_wdata),
@@ -504,6 +506,7 @@ module kazoo_dbl (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_sync_n),
     .ring_rst_in_core_n     (ring_rst_in_core_n),
+    .scan_en                (scan_en),
     .cfg_width              (cfg_width),
     .cfg_height             (cfg_height),
     .cfg_valid              (cfg_valid),
@@ -533,6 +536,7 @@ module kazoo_dbl (
   kdb_mbist u_mbist (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .bist_start         (bist_start),
     .frame_idle         (frame_idle),
     .sof_hold           (bist_sof_hold),

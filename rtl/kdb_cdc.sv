@@ -35,6 +35,7 @@ module kdb_cdc (
   // Core domain
   input  logic         core_clk,
   input  logic         core_rst_n,            // core domain reset, registered
+  input  logic         scan_en,
   input  logic         ring_rst_in_core_n,    // ring reset port, caught in the core domain
 
   output logic [12:0]  cfg_width,
@@ -423,33 +424,47 @@ module kdb_cdc (
   end
 
   // Staged set, no reset
-  always_ff @(posedge core_clk) begin
-    if (commit_take) begin
-      cfg_width <= committed_width;
-      cfg_height <= committed_height;
-      staged_sx <= committed_sx;
-      staged_sy <= committed_sy;
-      staged_noise_offset <= committed_noise_offset;
-      staged_noise_slope <= committed_noise_slope;
-      staged_core_gain <= committed_core_gain;
-      staged_edge_shift <= committed_edge_shift;
-      staged_blend <= committed_blend;
-    end
+  logic staged_clk;
+
+  kdb_clock_gate u_staged_gate (
+    .clk         (core_clk),
+    .enable      (commit_take),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    cfg_width <= committed_width;
+    cfg_height <= committed_height;
+    staged_sx <= committed_sx;
+    staged_sy <= committed_sy;
+    staged_noise_offset <= committed_noise_offset;
+    staged_noise_slope <= committed_noise_slope;
+    staged_core_gain <= committed_core_gain;
+    staged_edge_shift <= committed_edge_shift;
+    staged_blend <= committed_blend;
   end
 
   // CORE: PENDING BANK
-  always_ff @(posedge core_clk) begin
-    if (in_frame_start) begin
-      pend_width <= cfg_width;
-      pend_height <= cfg_height;
-      pend_sx <= staged_sx;
-      pend_sy <= staged_sy;
-      pend_noise_offset <= staged_noise_offset;
-      pend_noise_slope <= staged_noise_slope;
-      pend_core_gain <= staged_core_gain;
-      pend_edge_shift <= staged_edge_shift;
-      pend_blend <= staged_blend;
-    end
+  logic pending_clk;
+
+  kdb_clock_gate u_pending_gate (
+    .clk         (core_clk),
+    .enable      (in_frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pend_width <= cfg_width;
+    pend_height <= cfg_height;
+    pend_sx <= staged_sx;
+    pend_sy <= staged_sy;
+    pend_noise_offset <= staged_noise_offset;
+    pend_noise_slope <= staged_noise_slope;
+    pend_core_gain <= staged_core_gain;
+    pend_edge_shift <= staged_edge_shift;
+    pend_blend <= staged_blend;
   end
 
   // CORE: GRID RECEIVER
@@ -468,11 +483,18 @@ module kdb_cdc (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (grid_take) begin
-      grid_wr_addr <= staged_grid_addr;
-      grid_wr_data <= staged_grid_data;
-    end
+  logic grid_word_clk;
+
+  kdb_clock_gate u_grid_word_gate (
+    .clk         (core_clk),
+    .enable      (grid_take),
+    .test_enable (scan_en),
+    .gated_clk   (grid_word_clk)
+  );
+
+  always_ff @(posedge grid_word_clk) begin
+    grid_wr_addr <= staged_grid_addr;
+    grid_wr_data <= staged_grid_data;
   end
 
   always_ff @(posedge core_clk) begin
@@ -583,13 +605,20 @@ module kdb_cdc (
   end
 
   // Status word, no reset; the fail bits are taken with the done event.
-  always_ff @(posedge core_clk) begin
-    if (status_raise) begin
-      status_errors <= error_accum;
-      status_lost <= lost_accum;
-      status_bist_done <= bist_event;
-      status_bist_fail <= bist_fail;
-    end
+  logic status_clk;
+
+  kdb_clock_gate u_status_gate (
+    .clk         (core_clk),
+    .enable      (status_raise),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_errors <= error_accum;
+    status_lost <= lost_accum;
+    status_bist_done <= bist_event;
+    status_bist_fail <= bist_fail;
   end
 
 `ifndef SYNTHESIS

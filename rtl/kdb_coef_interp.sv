@@ -104,8 +104,20 @@ module kdb_coef_interp (
   end
 
   // Geometry is taken from the pending bank as the first line of a frame is fetched
-  always_ff @(posedge clk) begin
-    if (!frame_loaded && frame_pending) begin
+  logic frame_load;
+  logic fetch_clk;
+
+  assign frame_load = ~frame_loaded & frame_pending;
+
+  kdb_clock_gate u_gate_fetch (
+    .clk         (clk),
+    .enable      (frame_load | job_start),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (frame_load) begin
       fetch_sx      <= pend_sx;
       fetch_sy      <= pend_sy;
       last_column   <= frame_last_column;
@@ -138,7 +150,18 @@ module kdb_coef_interp (
   logic        job_line_start;
   logic        job_slot;
 
-  always_ff @(posedge clk) begin
+  // Every flag registered from the phase chain is low whenever the chain is
+  // empty, so the chain and the flags are clocked only while a job runs.
+  logic sequence_clk;
+
+  kdb_clock_gate u_gate_sequence (
+    .clk         (clk),
+    .enable      (~rst_n | job_start | (|phase)),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       phase      <= '0;
       write_slot <= 1'b0;
@@ -152,20 +175,35 @@ module kdb_coef_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_start) begin
-      job_row0_node    <= row0_node;
-      job_row1_node    <= row1_node;
-      job_row0_macro   <= line_row[0];
-      job_fraction     <= line_fraction;
-      job_sx           <= fetch_sx;
-      job_segment      <= segment_job;
-      job_line_start   <= line_start_job;
-      job_slot         <= write_slot;
-    end
+  logic job_clk;
+  logic address_clk;
+
+  kdb_clock_gate u_gate_job (
+    .clk         (clk),
+    .enable      (job_start),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  kdb_clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (job_start | phase[0] | phase[3] | phase[4]),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_row0_node    <= row0_node;
+    job_row1_node    <= row1_node;
+    job_row0_macro   <= line_row[0];
+    job_fraction     <= line_fraction;
+    job_sx           <= fetch_sx;
+    job_segment      <= segment_job;
+    job_line_start   <= line_start_job;
+    job_slot         <= write_slot;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     if (job_start) begin
       grid_rd_macro <= line_row[0];
       grid_rd_addr  <= {row0_node, 1'b0};
@@ -190,7 +228,7 @@ module kdb_coef_interp (
   logic [7:0]   row0_tail;
   logic [7:0]   row1_tail;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       row0_load <= 1'b0;
     end else begin
@@ -228,14 +266,12 @@ module kdb_coef_interp (
   logic       blend_line_start;
   logic       blend_slot;
 
-  always_ff @(posedge clk) begin
-    if (phase[3]) begin
-      blend_fraction   <= job_fraction;
-      blend_sx         <= job_sx;
-      blend_segment    <= job_segment;
-      blend_line_start <= job_line_start;
-      blend_slot       <= job_slot;
-    end
+  always_ff @(posedge tail_clk) begin
+    blend_fraction   <= job_fraction;
+    blend_sx         <= job_sx;
+    blend_segment    <= job_segment;
+    blend_line_start <= job_line_start;
+    blend_slot       <= job_slot;
   end
 
   // BLEND LANES
@@ -252,7 +288,7 @@ module kdb_coef_interp (
   assign group_l1 = {phase[11:8], phase[6:4]};
   assign group_l2 = {phase[12:9], phase[7:5]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       active_l1   <= 1'b0;
       slot_write  <= '0;

@@ -2,6 +2,7 @@
 module kdb_line_timing (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // input side
   input  logic         in_valid,
@@ -408,24 +409,11 @@ module kdb_line_timing (
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pos <= ORIGIN;
-      pos_step <= SECOND;
       issue_q <= 1'b0;
-      width_less1 <= 13'd63;
-      width_less2 <= 13'd62;
-      width_less3 <= 13'd61;
-      width_less4 <= 13'd60;
-      width_less11 <= 13'd53;
-      height_less2 <= 13'd14;
-      height_less3 <= 13'd13;
       next_row <= 3'd0;
       next_col <= 13'd0;
       stage_index <= 3'd0;
       staged <= 4'd0;
-      write_row <= 3'd0;
-      write_group <= 10'd0;
-      write_y <= 13'd0;
-      write_own <= 1'b1;
       output_past <= 1'b1;
       word_match <= 1'b0;
       word_requested <= 1'b0;
@@ -446,19 +434,6 @@ module kdb_line_timing (
       win_enable_q <= 1'b0;
     end else begin
       issue_q <= issue_next;
-      if (issue_q) begin
-        pos <= pos_step;
-        pos_step <= cand_step;
-      end
-      if (issue_q & pos.col0 & pos.first) begin
-        width_less1 <= pend_width - 13'd1;
-        width_less2 <= pend_width - 13'd2;
-        width_less3 <= pend_width - 13'd3;
-        width_less4 <= pend_width - 13'd4;
-        width_less11 <= pend_width - 13'd11;
-        height_less2 <= pend_height - 13'd2;
-        height_less3 <= pend_height - 13'd3;
-      end
 
       if (in_accept) begin
         stage_index[1:0] <= next_col[1:0];
@@ -472,12 +447,6 @@ module kdb_line_timing (
       end
 
       staged <= staged_next;
-      write_row <= write_row_next;
-      write_group <= write_group_next;
-      if (write_fire & write_last_group) begin
-        write_y <= write_y_next;
-        write_own <= (write_y_next < 13'd2);
-      end
       output_past <= output_past_next;
       word_match <= word_match_next;
       word_requested <= (word_requested | own_read) & ~(write_fire & write_own);
@@ -503,12 +472,113 @@ module kdb_line_timing (
     end
   end
 
+  // POSITION REGISTERS
+  // Clocked only in reset, at an issue and at a frame's first issue.
+  logic position_clk;
+  logic frame_size_clk;
+
+  kdb_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (issue_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  kdb_clock_gate u_frame_size_gate (
+    .clk         (clk),
+    .enable      ((issue_q & pos.col0 & pos.first) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_size_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!rst_n) begin
+      pos <= ORIGIN;
+      pos_step <= SECOND;
+    end else if (issue_q) begin
+      pos <= pos_step;
+      pos_step <= cand_step;
+    end
+  end
+
+  always_ff @(posedge frame_size_clk) begin
+    if (!rst_n) begin
+      width_less1 <= 13'd63;
+      width_less2 <= 13'd62;
+      width_less3 <= 13'd61;
+      width_less4 <= 13'd60;
+      width_less11 <= 13'd53;
+      height_less2 <= 13'd14;
+      height_less3 <= 13'd13;
+    end else if (issue_q & pos.col0 & pos.first) begin
+      width_less1 <= pend_width - 13'd1;
+      width_less2 <= pend_width - 13'd2;
+      width_less3 <= pend_width - 13'd3;
+      width_less4 <= pend_width - 13'd4;
+      width_less11 <= pend_width - 13'd11;
+      height_less2 <= pend_height - 13'd2;
+      height_less3 <= pend_height - 13'd3;
+    end
+  end
+
+  // WRITE POSITION
+  // A group is written only with four pixels staged, so the staged count
+  // gives a registered enable that covers every write.
+  logic write_clk;
+
+  kdb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      ((staged >= 4'd4) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
+      write_row <= 3'd0;
+      write_group <= 10'd0;
+      write_y <= 13'd0;
+      write_own <= 1'b1;
+    end else begin
+      write_row <= write_row_next;
+      write_group <= write_group_next;
+      if (write_fire & write_last_group) begin
+        write_y <= write_y_next;
+        write_own <= (write_y_next < 13'd2);
+      end
+    end
+  end
+
   // READ TAGS
-  always_ff @(posedge clk) begin
+  // A tag changes only in the cycle after its read, so its gate takes the
+  // registered read flags.
+  logic read_address_clk;
+  logic tag_clk;
+
+  kdb_clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (|out_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  kdb_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (|out_read_q),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (out_read[b]) begin
         out_read_address_q[b] <= bank_addr[8*b +: 8];
       end
+    end
+  end
+
+  always_ff @(posedge tag_clk) begin
+    for (int b = 0; b < 4; b++) begin
       tag_address[b] <= tag_address_next[b];
     end
   end

@@ -2,6 +2,7 @@
 module kdb_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        bist_start,
   input  logic        frame_idle,
@@ -78,7 +79,20 @@ module kdb_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // RUN CLOCK
+  // The sequence, the port registers and the fail bits change only in reset
+  // and from a start up to the last mismatch bit, which comes at least three
+  // cycles after the last sequence step.
+  logic run_clk;
+
+  kdb_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (~rst_n | run_start | bist_running),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (!rst_n) begin
       element <= ELEMENT_FIRST;
       address <= 8'd0;
@@ -115,7 +129,7 @@ module kdb_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     bist_we <= operation_write;
     bist_addr <= address;
     bist_wbit <= element[0];
@@ -135,7 +149,7 @@ module kdb_mbist (
   // both hold until the next run starts.
   assign last_mismatch = compare_pipe[2] & ~(|compare_pipe[1:0]) & ~bist_compare & ~issuing;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (!rst_n) begin
       bist_fail <= 14'd0;
     end else if (run_start) begin

@@ -2,6 +2,7 @@
 module kdb_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         reg_write,
   input  logic [7:0]   reg_addr,
@@ -95,51 +96,55 @@ module kdb_regs (
 
   // WORKING REGISTERS
   // No reset: software writes every register before the first commit.
-  always_ff @(posedge clk) begin
+  logic settings_write;
+  logic settings_clk;
+  logic blend_write;
+  logic blend_clk;
+
+  assign settings_write = reg_write & (reg_addr >= ADDR_WIDTH) & (reg_addr <= ADDR_EDGE_SHIFT);
+  assign blend_write = reg_write & blend_address;
+
+  kdb_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_write),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  kdb_clock_gate u_blend_gate (
+    .clk         (clk),
+    .enable      (blend_write),
+    .test_enable (scan_en),
+    .gated_clk   (blend_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (reg_write && reg_addr == ADDR_WIDTH) begin
       width <= reg_wdata[12:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (reg_write && reg_addr == ADDR_HEIGHT) begin
       height <= reg_wdata[12:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (reg_write && reg_addr == ADDR_GRID_GEOMETRY) begin
       grid_sx <= reg_wdata[3:0];
       grid_sy <= reg_wdata[7:4];
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (reg_write && reg_addr == ADDR_NOISE_OFFSET) begin
       noise_offset <= reg_wdata;
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (reg_write && reg_addr == ADDR_NOISE_SLOPE) begin
       noise_slope <= reg_wdata[7:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (reg_write && reg_addr == ADDR_CORE_GAIN) begin
       core_gain <= reg_wdata[7:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (reg_write && reg_addr == ADDR_EDGE_SHIFT) begin
       edge_shift <= reg_wdata[3:0];
     end
   end
 
   // Table register k holds entries 2k and 2k+1.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge blend_clk) begin
     for (int k = 0; k < 8; k++) begin
       if (reg_write && blend_address && blend_index == k[2:0]) begin
         blend[14*k +: 7] <= reg_wdata[6:0];
@@ -154,18 +159,25 @@ module kdb_regs (
 
   // COMMITTED COPY
   // No reset, so a ring reset never changes a set that the core may be copying.
-  always_ff @(posedge clk) begin
-    if (commit_request) begin
-      committed_width <= width;
-      committed_height <= height;
-      committed_sx <= grid_sx;
-      committed_sy <= grid_sy;
-      committed_noise_offset <= noise_offset;
-      committed_noise_slope <= noise_slope;
-      committed_core_gain <= core_gain;
-      committed_edge_shift <= edge_shift;
-      committed_blend <= blend;
-    end
+  logic committed_clk;
+
+  kdb_clock_gate u_committed_gate (
+    .clk         (clk),
+    .enable      (commit_request),
+    .test_enable (scan_en),
+    .gated_clk   (committed_clk)
+  );
+
+  always_ff @(posedge committed_clk) begin
+    committed_width <= width;
+    committed_height <= height;
+    committed_sx <= grid_sx;
+    committed_sy <= grid_sy;
+    committed_noise_offset <= noise_offset;
+    committed_noise_slope <= noise_slope;
+    committed_core_gain <= core_gain;
+    committed_edge_shift <= edge_shift;
+    committed_blend <= blend;
   end
 
   always_ff @(posedge clk) begin
@@ -178,16 +190,29 @@ module kdb_regs (
 
   // STAGED GRID WORD
   // The first data byte ends up in bits 7:0 after sixteen shifts.
-  always_ff @(posedge clk) begin
-    if (grid_byte_valid) begin
-      staged_grid_data <= {grid_byte, staged_grid_data[127:8]};
-    end
+  logic grid_data_clk;
+  logic grid_addr_clk;
+
+  kdb_clock_gate u_grid_data_gate (
+    .clk         (clk),
+    .enable      (grid_byte_valid),
+    .test_enable (scan_en),
+    .gated_clk   (grid_data_clk)
+  );
+
+  kdb_clock_gate u_grid_addr_gate (
+    .clk         (clk),
+    .enable      (grid_accept),
+    .test_enable (scan_en),
+    .gated_clk   (grid_addr_clk)
+  );
+
+  always_ff @(posedge grid_data_clk) begin
+    staged_grid_data <= {grid_byte, staged_grid_data[127:8]};
   end
 
-  always_ff @(posedge clk) begin
-    if (grid_accept) begin
-      staged_grid_addr <= grid_waddr;
-    end
+  always_ff @(posedge grid_addr_clk) begin
+    staged_grid_addr <= grid_waddr;
   end
 
   // STATUS

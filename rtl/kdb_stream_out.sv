@@ -111,8 +111,10 @@ module kdb_stream_out (
   // falls, a cycle before the head register itself is cleared.
   assign m_axis_tvalid = head_valid & rst_n;
   assign m_axis_tdata = {4'd0, head[11:0]};
-  assign m_axis_tlast = head[12];
-  assign m_axis_tuser = head[13];
+  // The head has no reset, so its sideband bits are qualified to stay known
+  // from reset until the first output.
+  assign m_axis_tlast = head[12] & head_valid;
+  assign m_axis_tuser = head[13] & head_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin
