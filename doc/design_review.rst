@@ -8,8 +8,9 @@ is a failing case worked through the plan. The fixes are part of the Kazoo-DBL
 specification and the Kazoo-DBL interface, and no limit was eased.
 
 Testbench runs are named by their ``+test=`` argument, and their results are
-recorded in runs/. The power, duty and IR scripts and the sign-off IR run of
-the first full pass have not run yet.
+recorded in runs/. The power and SRAM duty checks have run on the routed
+netlists named below, and the sign-off IR check on the routed design of
+commit 0bd0ce1.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +46,14 @@ the first full pass have not run yet.
        and 1 after the trailing rows ran ahead. The average duty a bank is
        12.3% (14.5% on one bank at W = 68), under the planned 19%, and the
        worst window (31.25%) is under the 50% limit
-     - ``test=blanking`` (zero vertical blank and a start of frame during the
-       trailing rows) and ``test=frames`` (back-to-back frames), against the
-       model. The access counts were measured outside the testbench runs.
-       Every run's width is a multiple of 16 and its height a multiple of 4,
-       so the 4- and 5-access windows and the case that the row slot rule
-       exists for are not exercised
+     - ``test=blanking`` (zero vertical blank, a start of frame during the
+       trailing rows, and frames back to back at widths of 4, 12 and 8 mod 16
+       and heights of 2, 1 and 3 mod 4), ``test=backpressure`` (68 x 18
+       frames held in the trailing rows while the next frame arrives) and
+       ``test=frames``, against the model. The access counts (5 in 16 cycles
+       at W = 68, 4 at 72 and 76) come from a probe outside the testbench on
+       copies of the blanking and backpressure cases, because the testbench
+       sees only the ports
    * - DR-03
      - Trailing rows entered the pipeline without credits. With
        ``m_axis_tready`` low for 200 cycles after a frame's last pixel, about
@@ -127,8 +130,11 @@ the first full pass have not run yet.
      - serious
      - Idle runs from the frame's last output, two line periods and up to 16
        cycles after its last input, to the next start of frame
-     - Idle power and SRAM enable count over that window on the final routed
-       netlist, by the power script. Not run yet
+     - The power check on the routed build of commit df8f97b: idle 2.49 mW,
+       14.1% of full load, against 15%. The SRAM duty check on the routed
+       netlist of commit 0bd0ce1: no macro enabled in the idle window. Both
+       use the idle window of ``test=workload``, from the last output to the
+       next start of frame
    * - DR-10
      - With M7 free of power and M8 and M9 only under the bump rows, current
        spread through M5 alone. An estimate at about 20 mW full load gave
@@ -136,17 +142,19 @@ the first full pass have not run yet.
      - serious
      - Sparse M7 straps join M6 to a full M8 and M9 mesh, each bump feeds the
        M9 straps under its pad, and the pad size (16 um) is stated
-     - Sign-off IR run of the first full pass, and the IR map at 1.25 times
-       full load. Not run yet
+     - The sign-off IR check passed on the routed design of commit 0bd0ce1
+       with the supply fed over the M9 pins. For the run with the bumps as
+       feed points, see runs/
    * - DR-11
      - Hold buffers on the 1,164 SRAM inputs and scan hold repair exceed a
        5,000-cell growth allowance, so 25 taps may place near 54,000 cells
      - minor
      - Growth allowance of 9,000 cells, SRAM clock pins on the register
        tree, and ``TAPS`` set from the first placement count
-     - 42,487 cells at the first synthesis of the trial netlist (Kazoo-DBL
-       specification, section Size). The first placement count is not
-       recorded yet
+     - 42,487 cells at the first synthesis of the trial netlist and 50,323
+       placed cells after the clock tree and repair of run 001, so ``TAPS``
+       stays 25 (Kazoo-DBL specification, section Size). The cell counts are
+       recorded with run 000 in runs/
    * - DR-12
      - Three facing pairs of line-buffer macros need 136 um, the grid macros
        are 84 um tall, 12 um channels get no taps, and a channel mouth lay
@@ -155,8 +163,8 @@ the first full pass have not run yet.
      - Floorplan corrected. Channels carry a placement blockage, their
        buffers stand at the mouths outside the keep-out, and the
        interpolator sits north of the grid pair
-     - Floorplan check script (``scripts/check_floorplan.py``) and the first
-       floorplan picture in runs/
+     - The floorplan check and the floorplan picture, both recorded in
+       runs/
    * - DR-13
      - An input-stage clock gate enabled a cycle ahead cannot predict
        ``s_axis_tvalid``, so the first pixel after a blank or a reset would
@@ -183,7 +191,9 @@ the first full pass have not run yet.
      - minor
      - Grid reads stated as 2 (W / 2^SX + 1) a line, and the IR analysis
        uses the measured duty
-     - SRAM enable duty per macro, counted by the power script. Not run yet
+     - The SRAM duty check on the routed netlist of commit 0bd0ce1 measured
+       14.06% on each grid macro at full load in ``test=workload``
+       (128-pixel lines at SX = 4)
    * - R2-1
      - A frame that arrives one line short hangs the stream until reset.
        Output row H-3 waits for a row that never comes, and the new frame's
@@ -194,10 +204,11 @@ the first full pass have not run yet.
      - Recovery rules: short lines and frames are completed with fill, the
        tail of a long line and pixels without a start of frame are dropped,
        and after a core reset pixels are dropped until ``TUSER``
-     - ``test=errors`` (a frame cut after seven lines by the next
-       ``TUSER``, short, long and open lines and a missing ``TUSER``, each
-       followed by a correct frame) and ``test=resets`` (core reset in
-       mid-frame)
+     - ``test=errors`` (a frame one line short, which must be filled and
+       flag ``ERR_EARLY_SOF`` without a hang, a frame cut after seven lines by
+       the next ``TUSER``, short, long and open lines and a missing
+       ``TUSER``, each followed by a correct frame) and ``test=resets`` (core
+       reset in mid-frame, with the rest of the frame offered after it)
    * - R2-2
      - A commit between a start of frame and its first output gives one
        frame two sizes and can deadlock

@@ -143,9 +143,10 @@ input (y+2, x+2) has arrived.
 Floorplan
 ---------
 
-The block is a 3:2 landscape rectangle of about 225 x 150 um, to be fixed at
-RTL freeze. Stream input pins are on the west edge and output pins on the
-east edge, both between y 42 and 108 um. Clocks, resets, ring and test pins
+The block is a 3:2 landscape rectangle of 234.90 x 156.60 um, fixed at RTL
+freeze (Kazoo-DBL specification, section Floorplan). Stream input pins are on
+the west edge and output pins on the east edge, both between y 44.16 and
+112.44 um. Clocks, resets, ring and test pins
 are on the north edge. Signals use M1 to M7, and M8 and M9 carry the block's
 power mesh.
 

@@ -22,9 +22,10 @@ This document is the plan of the block: its units, budgets, floorplan and
 clocking. Ports, registers, frame formats, reset behaviour and the exact
 arithmetic are specified in the Kazoo-DBL interface, and the chip-level rules
 in the Kazoo-DBL integration notes. A figure here is derived from the plan's
-unit estimates unless the run that measured it is named. RTL freeze has not
-been declared, so the outline is an estimate that will be fixed from the
-first routed design. Each run that measures a figure is recorded in runs/.
+unit estimates unless the run that measured it is named. RTL freeze is
+declared (section RTL freeze), and the outline is fixed from the first routed
+designs (section Floorplan). Each run that measures a figure is recorded in
+runs/.
 
 Data flow
 ---------
@@ -382,21 +383,51 @@ The average duty a bank at full rate is 12.3%, and 14.5% on the bank that
 holds the extra column group at W = 68. At one pixel in four it is 3.3%. The
 three macros of a bank are enabled together. The averages stay under the
 18.75% (19%) that the IR analysis plans for, and the worst window stays under
-the limit of 50% for any line-buffer macro at full rate. These counts were
-measured in simulation of the RTL while the line timing was written, outside
-the testbench runs, and no recorded run repeats them yet. Every testbench run
-uses a width that is a multiple of 16, so the 4- and 5-access cases are not
-exercised by a run. The power script, which will count the duty of every
-macro, has not run yet.
+the limit of 50% for any line-buffer macro at full rate. The averages were
+measured in simulation of the RTL while the line timing was written, and no
+recorded run repeats them.
+
+The worst windows at widths that are not a multiple of 16 (5 accesses in 16 cycles at W = 68, 4 at
+W = 72 and 76) were counted by a probe outside the testbench, on copies of
+the ``test=blanking`` and ``test=backpressure`` cases. The testbench sees
+only the ports and cannot count bank accesses, but it runs the same widths
+back to back against the model (section Verification).
+
+The SRAM duty check counts the enables of every macro in the three windows of
+``test=workload`` (section Power). On the routed netlist of commit 0bd0ce1 it
+measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macros
+     - Full load
+     - Partial load
+     - Idle
+   * - Line buffer, each of the 12
+     - 12.49 to 12.51%
+     - 3.18 to 3.19%
+     - 0%
+   * - Grid, each of the 2
+     - 14.06%
+     - 3.51%
+     - 0%
+
+The full-load line-buffer figure is the 2 accesses in 16 cycles of steady
+streaming.
 
 Grid duty. A line reads node columns 0 to W / 2^SX (rounded up), which is
 W / 2^SX + 1 columns, and each column takes two words from each macro, so each grid macro
 is read 2 (W / 2^SX + 1) times a line. The largest ratio is at the smallest
 frame and spacing: W = 64 and SX = 4 give 10 reads in a 64-cycle line, which
 is 15.6%. A 3,840-pixel line at SX = 8 gives 32 reads, under 1%. Grid writes
-add one access per written word.
+add one access per written word. ``test=workload`` runs 128-pixel lines at
+SX = 4 with no blank, so each grid macro is read 18 times in 128 cycles, which
+is the 14.06% measured above.
 
 No SRAM is enabled while no pixel is in flight, so none is enabled at idle.
+The duty check found no enable on any macro in the idle window.
 
 The kit's SRAM model ORs a write into the old word and reads unknown data
 when disabled. The testbench uses the project's own macro models, with
@@ -410,12 +441,46 @@ Floorplan
 The outline is a 3:2 landscape rectangle at 54% utilization, counted as
 placed standard cells (taps included, fill and decap excluded) plus macros
 over the core area. The macros take 12 x 16.72 x 42 + 2 x 16.72 x 84 =
-11,235 um2. With our estimate of 7,000 um2 of cells after the clock tree, the
-core needs (7,000 + 11,235) / 0.54 = 33,770 um2, which is about 225 x 150 um.
-The outline will be fixed at RTL freeze from the cell area of the first
-routed design, and RTL freeze has not been declared yet. The figures below
-use 225 x 150 um, and the floorplan script computes every position from the
-die that it builds.
+11,235.8 um2. The plan's estimate of 7,000 um2 of cells after the clock tree
+gave a core of (7,000 + 11,235.8) / 0.54 = 33,770 um2, about 225 x 150 um.
+
+The outline was fixed at RTL freeze from the first routed designs, run 001
+and the routed build of commit df8f97b. Their cells and taps take about
+7,730 um2, so cells and macros together take about 18,965 um2, and a core at
+exactly 54% would be 35,120 um2.
+
+The core height is not free. An unflipped macro has its M4 pins on M4 tracks
+(0.048 um pitch) only when it stands on a multiple of 0.048 um, and a flipped
+one only 0.024 um off it. With a south margin of 2.16 um (8 rows), macros
+flush with the south and the north core edges meet both conditions when the
+row count n is 4 mod 8. The side margins are 1.08 um, and the north margin
+equals the south one, so a die of exactly 3:2 needs a core 7.5 n + 80 sites
+wide. The two row counts nearest 54% are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - Rows
+     - Core (um)
+     - Core area (um2)
+     - Utilization
+   * - 556
+     - 229.50 x 150.12
+     - 34,452.5
+     - 55.0%
+   * - 564
+     - 232.74 x 152.28
+     - 35,441.6
+     - 53.5%
+
+564 rows come nearest 54%, so the outline of the routed designs stays. The
+die is 234.90 x 156.60 um (36,785.3 um2) and the core 232.74 x 152.28 um
+(35,441.6 um2).
+
+The positions below were worked out on the 225 x 150 um estimate before the
+outline was fixed. The floorplan script computes every position from the die
+that it builds.
 
 ::
 
@@ -546,11 +611,16 @@ the chip plans its own share on top of this (Kazoo-DBL integration notes,
 section Power and IR).
 
 SRAM power in the IR analysis is 2.0 mW for each 256x64 and 3.0 mW for each
-256x128 when enabled every cycle, scaled by the enable duty that the power
-script counts in the same simulation. At full rate the line buffer then adds
-12 x 2.0 x 0.123 = 3.0 mW at the measured average duty and 4.5 mW at the
-planned 18.75%, which covers the 14.5% bank. The grid adds at most 2 x 3.0 x
-0.156 = 0.94 mW.
+256x128 when enabled every cycle, scaled by the enable duty that the SRAM
+duty check counts in the full-load window. At the duty measured on the routed
+netlist of commit 0bd0ce1 (section Memories) the line buffer adds 12 x 2.0 x
+0.125 = 3.0 mW and the grid 2 x 3.0 x 0.1406 = 0.84 mW. The planned 18.75%
+would give 4.5 mW for the line buffer, which covers the 14.5% bank, and the
+grid's worst case of 15.6% would give 0.94 mW.
+
+The sign-off IR check passed on the routed design of commit 0bd0ce1 with the
+supply fed over the M9 pins. The bump feed points described above were added
+to the check afterwards, and the run with them is recorded in runs/.
 
 Clock tree
 ----------
@@ -558,13 +628,85 @@ Clock tree
 ``core_clk`` enters on the north edge and drives one tree. The clock gates are
 placed high in the tree, one per pipeline stage group and one per SRAM bank,
 with enables registered a cycle ahead so that the gate's enable path is never
-the critical one. The input register cannot know its enable a cycle ahead, so
-it stays ungated. The interpolator's accumulator gates are the other
-exception. Their enable comes from ``issue_valid`` through a few gates,
-because the issue is not known a cycle earlier, so that enable path must meet
-the gate's setup within the issue cycle. The SRAM clock pins hang on the same
-branches as their read registers, which roughly halves the hold buffers on
-the 1,164 SRAM inputs.
+the critical one. The interpolator's accumulator gates are the exception.
+Their enable comes from ``issue_valid`` through a few gates, because the
+issue is not known a cycle earlier, so that enable path must meet the gate's
+setup within the issue cycle. The SRAM clock pins hang on the same branches
+as their read registers, which roughly halves the hold buffers on the 1,164
+SRAM inputs.
+
+Register banks that load only on an event are gated as well. They were
+clocked every cycle until the power check of the first routed design failed
+its idle and partial-load limits (section Power). Each gate below opens in
+the cycles in which its bank loads, and its enable is the bank's former load
+condition. A bank with a reset value also opens while its domain's registered
+reset is low, so that the reset still loads it. Most of these enables are
+formed in the cycle of the load, not a cycle ahead, so they too must meet the
+gate's setup within that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Clock
+     - Register bank
+     - Gate open
+   * - ``core_clk``
+     - Staged configuration
+     - When the core takes a ``COMMIT``
+   * - ``core_clk``
+     - Pending bank
+     - At the input's start of frame
+   * - ``core_clk``
+     - Copy of the grid word and its address
+     - When the core takes a ``GRID_WRITE``
+   * - ``core_clk``
+     - Status sent to the ring
+     - When a status update is raised
+   * - ``ring_clk``
+     - Working registers ``WIDTH`` to ``EDGE_SHIFT``, and the blend table
+       (two gates)
+     - On a ring write to those registers
+   * - ``ring_clk``
+     - Committed copy
+     - On a ``COMMIT``
+   * - ``ring_clk``
+     - Staged grid word, and its address (two gates)
+     - On each grid byte received, and when the ``GRID_WRITE`` is accepted
+   * - ``core_clk``
+     - Interpolator fetch registers
+     - At a frame's geometry load and at each job start
+   * - ``core_clk``
+     - Interpolator phase chain and its flags
+     - In reset, at a job start and while a phase runs
+   * - ``core_clk``
+     - Interpolator job and address registers (two gates)
+     - At a job start, and for the address also in the fetch phases
+   * - ``core_clk``
+     - Line-timing output position
+     - In reset and at each issue
+   * - ``core_clk``
+     - Line-timing frame size
+     - In reset and at a frame's first issue
+   * - ``core_clk``
+     - Line-timing write position
+     - In reset and while four pixels are staged for a word write
+   * - ``core_clk``
+     - Line-timing read addresses and their tags (two gates)
+     - In a read cycle, and for the tags in the cycle after it
+   * - ``core_clk``
+     - BIST sequence, port registers and fail bits
+     - In reset, at a start and while the test runs
+
+Every clock gate, these 19 included, takes ``scan_en`` as its test enable,
+which holds it open in ``shift``.
+
+The input register and the rest of the stream input (the x and y counters
+and the frame checks) stay on the ungated clock. The input register cannot
+know its enable a cycle ahead, because ``s_axis_tvalid`` can rise in any
+cycle, and the first pixel after a blank or a reset must not meet a closed
+gate. The ring node and the synchronizers are ungated too.
+
 Registers on port paths (the ``s_axis_*`` and ``m_axis_*`` registers) must lie
 within 30 ps of the mean clock arrival, because the port budgets count from
 that mean. ``ring_clk`` drives a small tree in the north-east corner. The
@@ -620,37 +762,42 @@ flops of its four blend lanes and queued entries. The multiply array is about
 9,000 cells under, so the total stays within the estimate.
 
 Scan, the clock tree and hold repair may add up to 9,000 cells, most of them
-hold buffers on the SRAM inputs. Cells are counted again at the first
-placement, and ``TAPS`` is then set to the value (21 or 25) that comes
-nearest 50,000 placed cells. The placement count has not been recorded yet,
-so ``TAPS`` stays 25 until then.
+hold buffers on the SRAM inputs. ``TAPS`` is set to the value (21 or 25) that
+comes nearest 50,000 placed cells. The clock tree and repair of run 001 took
+the count from 44,577 to 50,323 placed cells (taps, fill and decap
+excluded), and 21 taps would land near 48,500, so ``TAPS`` stays 25. The
+counts are recorded with run 000 in runs/.
 
 Threshold voltages: SLVT cells are at most 28% of the placed standard cells,
-counted without tap, fill and decap cells. LVT cells are unrestricted.
+counted without tap, fill and decap cells. LVT cells are unrestricted. The
+routed netlist of commit 0bd0ce1 has 5,003 SLVT cells of 50,114, which is
+9.98%.
 
 Power
 -----
 
-Power is measured at SS on the final routed netlist with extracted
-parasitics, with activity from the testbench.
+Power is measured at SS on the routed netlist with extracted parasitics, with
+activity from a simulation of ``test=workload``. The run marks three windows.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 50 34
 
-   * - Workload
-     - Definition and activity
+   * - Window
+     - Activity in ``test=workload``
      - Target
    * - Full load
-     - Continuous high-detail content with every tap nonzero (``test=workload``)
+     - Three back-to-back 128 x 24 high-detail frames with every tap nonzero,
+       from the first output of the first frame to the last input of the third
      - Reference
-   * - Partial load
-     - Every fourth cycle valid (``test=partial``)
-     - Standard cells at most 40% of full load
    * - Idle
-     - Core clock running from a frame's last output to the next start of frame
-       (the vertical blank in ``test=blanking``)
+     - Core clock running, from the last output of the third frame to the
+       first input after a 3,000-cycle vertical blank
      - Standard cells at most 15% of full load, no SRAM enabled
+   * - Partial load
+     - Two 128 x 24 frames at one pixel in four cycles, from the first output
+       of the first frame to the last input of the second
+     - Standard cells at most 40% of full load
 
 A frame's last output leaves at most two line periods and 16 cycles after
 its last input, and the trailing rows before it use the line buffer. Idle therefore
@@ -663,8 +810,38 @@ stay below 15%. At partial load the gated logic ticks one cycle in four, so
 partial power is about A + 0.25 (1 - A), which is 36% at A = 15%. Leakage at
 100 C counts in A, which is one reason for the SLVT limit.
 
+The power check on the routed netlist of commit 0bd0ce1 failed both limits.
+About 2.0 mW of its idle power was the clock power of register banks that
+were clocked every cycle but loaded only on an event. Commit df8f97b gates them
+(section Clock tree), and its routed build meets both limits:
+
+.. list-table:: Standard-cell power, SS, ``test=workload`` windows
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Window
+     - Routed netlist of commit 0bd0ce1
+     - Routed build of commit df8f97b
+     - Limit
+   * - Full load
+     - 18.86 mW
+     - 17.62 mW
+     - reference
+   * - Idle
+     - 4.26 mW (22.6%)
+     - 2.49 mW (14.1%)
+     - 15%
+   * - Partial load
+     - 8.07 mW (42.8%)
+     - 6.46 mW (36.6%)
+     - 40%
+
+Leakage is about 1.12 mW of the 2.49 mW idle power of the routed build of
+commit df8f97b. The idle figure is only 0.9% inside its limit.
+
 No line-buffer macro may be enabled on more than half the cycles at full
-rate. SRAM enable duty is counted from the same simulations as the power.
+rate. SRAM enable duty is counted by the SRAM duty check from the same
+windows as the power (section Memories).
 
 Test
 ----
@@ -683,6 +860,17 @@ Test
   its start bit, and reports done and one fail bit a macro (Kazoo-DBL
   interface, section Memory test). BIST overwrites the line buffer and the
   grid.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit df8f97b, the clock gating of the
+event-loaded register banks (section Clock tree). That change was made
+because the power check of the first routed design failed. The outline is
+fixed from the routed designs before and at that commit (section Floorplan).
+
+After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 Verification
 ------------
@@ -710,14 +898,17 @@ model and is selected by ``+test=NAME``.
    * - ``blanking``
      - 96 x 20 frames after vertical blanks of 3,000, 0, 144 (start of frame
        during the trailing rows), 20 and 6,000 cycles, then a frame with a
-       17-cycle horizontal blank and random gaps within lines. Latency of
-       every output
+       17-cycle horizontal blank and random gaps within lines. Then frames
+       back to back with no vertical blank at 68 x 18 (three), 76 x 17 (two)
+       and 72 x 19 (two), which are widths of 4, 12 and 8 mod 16 and heights
+       of 2, 1 and 3 mod 4. Latency of every output
    * - ``backpressure``
      - Back-to-back 160 x 16 frames with ``m_axis_tready`` low for 600
        cycles in the trailing rows while the next frame arrives, for 2W + 40
        cycles across all trailing rows, for 900 cycles mid-frame, in random
-       short stalls and on every other cycle. Outputs checked, latency not
-       checked
+       short stalls and on every other cycle. Then four 68 x 18 frames, held
+       in the trailing rows while the next frame arrives, mid-frame and in
+       short stalls. Outputs checked, latency not checked
    * - ``frames``
      - 64 x 16 and 96 x 16 frames, each on a set of random noise settings
        and table committed during the frame before, with one width change
@@ -729,18 +920,26 @@ model and is selected by ``+test=NAME``.
        ``GRID_WRITE``, a two-cycle core reset with a ``GRID_WRITE`` pending,
        each reset during a ``COMMIT`` and during a ``BIST_START``, a core
        reset after a ring reset (held until ``COMMIT``), and a core reset
-       during a ``COMMIT`` with ``core_clk`` stopped. Pixels are offered
-       through two of the core resets, from the first cycle after them.
-       Every reset edge falls between clock edges, and any handshake or ring
-       byte while a domain is in reset fails the run
+       during a ``COMMIT`` with ``core_clk`` stopped. A core reset in
+       mid-frame with the rest of the frame still offered, which must be
+       dropped up to the next ``TUSER`` with no error flag. A ring reset and
+       then a ``GRID_WRITE`` with ``core_clk`` stopped, after which the next
+       frame must read the new word. Pixels are offered through two of the
+       core resets, from the first cycle after them. Every reset edge falls
+       between clock edges, and any handshake or ring byte while a domain is
+       in reset fails the run. The bound from the rise of ``core_rst_n`` to
+       the rise of ``s_axis_tready`` (Kazoo-DBL interface, section Resets)
+       is asserted on 7 resets
    * - ``wide``
-     - One 4,096 x 16 frame at SX = 8 on a full 17 x 13 grid. Latency of
-       every output
+     - One 4,096 x 16 frame at SX = 8 on a full 17 x 13 grid, then a
+       64 x 2,056 frame and a 64 x 16 frame after it. Latency of every output
    * - ``bist``
      - BIST at idle, a second ``BIST_START`` answered ``BUSY``, a frame
        offered during the test, held until it ends and checked on the
        all-zero grid, ``BIST_DONE`` and ``BIST_RESULT``, then the grid
-       reloaded and a frame checked
+       reloaded and a frame checked. A second test, during which
+       ``BIST_DONE`` must read 0 until it ends, and a ring reset after it,
+       which must clear ``BIST_DONE`` and ``BIST_RESULT``
    * - ``bist_fault``
      - As ``bist`` with bit 0 of every read of the odd grid macro stuck at 1.
        ``BIST_RESULT`` bit 13, ``BIST_FAIL`` in the first ``STATUS`` read
@@ -748,9 +947,12 @@ model and is selected by ``+test=NAME``.
    * - ``errors``
      - 64 x 16 frames with a short line, a long line, a missing ``TUSER``, a
        frame cut after seven lines by the next ``TUSER``, a short last line,
-       and a long line cut by the next ``TUSER``, each followed by a correct
-       frame. Each flag read, cleared and read again, outputs against the
-       model, latency not checked
+       a long line cut by the next ``TUSER``, a frame one line short (rows 0
+       to H-2, then the next ``TUSER``), and an early ``TUSER`` that also
+       carries ``TLAST``, each followed by a correct frame. The frame one
+       line short must be filled and flag ``ERR_EARLY_SOF`` without a hang.
+       Each flag read, cleared and read again, outputs against the model,
+       latency not checked
    * - ``flat256``
      - Flat 320 x 16 frames at three levels, at spacing 256 on both axes
    * - ``ring``
@@ -758,18 +960,23 @@ model and is selected by ``+test=NAME``.
        read-only registers, unused addresses and bad grid addresses,
        ``BUSY`` for ``COMMIT`` and ``GRID_WRITE`` with ``core_clk`` stopped,
        unknown commands, frames for other nodes, cut frames, bytes after
-       RESP and frames one idle cycle apart, then a frame that shows which
-       grid writes landed
+       RESP and frames one idle cycle apart. With ``test_mode`` at 1 and
+       ``scan_en`` at 0, a ``COMMIT`` must still cross to the core and an
+       error flag back to the ring. Then a frame that shows which grid
+       writes landed
 
-The testbench leaves these cases open:
+These cases stay open:
 
-* Every run uses a width that is a multiple of 16 and a height that is a
-  multiple of 4. The 4- and 5-access bank windows and the case that the row
-  slot rule exists for are therefore not exercised.
-* The bound from a core reset to ``s_axis_tready`` (Kazoo-DBL interface,
-  section Resets) is measured in ``test=resets`` but not asserted.
-* No run stops ``core_clk`` across a ring reset followed by a
-  ``GRID_WRITE``.
+* The bank accesses in the worst 16-cycle windows (section Memories) are
+  counted by a probe outside the testbench, on copies of the
+  ``test=blanking`` and ``test=backpressure`` cases, because the testbench
+  sees only the ports. No testbench run counts or bounds them. The runs check
+  only the outputs at those widths against the model.
+* A ring reset while a grid request is on its way to the core with
+  ``core_clk`` stopped can write a half-overwritten word to the old address
+  (Kazoo-DBL interface, section Resets). The hazard is avoided by a software
+  rule, and no run exercises it. ``test=resets`` stops ``core_clk`` across a
+  ring reset and a later ``GRID_WRITE``, but with no request on its way.
 
 The findings of the plan review and the runs that cover them are listed in
 the Kazoo-DBL design review.
