@@ -37,3 +37,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,733
      - 001_first_route.rst
+   * - 002
+     - 0bd0ce1
+     - Whole sign-off (FAIL: crossings, gatesim, mutants, record)
+     - +35.1 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 7,622
+     - 002_first_signoff.rst
