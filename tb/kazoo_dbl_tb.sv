@@ -12,6 +12,7 @@ module kazoo_dbl_tb;
   localparam logic [31:0] MAGIC = 32'h4B44_4231;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_PHASE_NS = 1.37;     // ring edges fall between core edges
+  localparam real POWER_ON_FALL_NS = 0.1;   // before the first edge of either clock
 
   // SCRIPT OPCODES
   localparam logic [7:0] OP_RING = 8'h01;
@@ -179,6 +180,7 @@ module kazoo_dbl_tb;
   bit          core_catch1;                 // mirror of the documented reset timing
   bit          core_catch2;
   bit          core_held;
+  bit          core_acted;                  // the power-on reset has reached the ports
   int unsigned sink_stall;
   logic [15:0] noise;
   bit          prev_out_valid;
@@ -209,6 +211,7 @@ module kazoo_dbl_tb;
   always @(posedge core_clk) begin : core_side
     bit          in_fire;
     bit          out_fire;
+    bit          judged;
     bit          quiet;
     bit          settled;
     logic [63:0] beat;
@@ -222,17 +225,23 @@ module kazoo_dbl_tb;
 
       // The domain is in reset at this edge if the mirror's last flop is low. A transfer at
       // the first edge after the port falls may complete, none after it until the reset ends.
+      // At power-up the ports hold no defined value before that, so the first edge is not
+      // judged at all.
+      judged = core_acted;
       quiet = !core_held;
       settled = core_held && core_rst_n;
       core_held = core_catch2;
       core_catch2 = core_catch1;
       core_catch1 = core_rst_n;
+      if (!core_held) begin
+        core_acted = 1'b1;
+      end
 
       if (core_held && $isunknown({s_axis_tready, m_axis_tvalid})) begin
         fail("s_axis_tready or m_axis_tvalid unknown");
       end
-      in_fire = s_axis_tvalid && (s_axis_tready === 1'b1);
-      out_fire = (m_axis_tvalid === 1'b1) && m_axis_tready;
+      in_fire = judged && s_axis_tvalid && (s_axis_tready === 1'b1);
+      out_fire = judged && (m_axis_tvalid === 1'b1) && m_axis_tready;
       if (quiet && in_fire) begin
         fail("s_axis handshake while the core domain is in reset");
       end
@@ -254,7 +263,7 @@ module kazoo_dbl_tb;
           fail($sformatf("m_axis changed while tready was low, at %s", position(out_ptr)));
         end
       end
-      prev_out_valid = (m_axis_tvalid === 1'b1);
+      prev_out_valid = judged && (m_axis_tvalid === 1'b1);
       prev_out_ready = m_axis_tready;
       prev_out_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
 
@@ -387,7 +396,7 @@ module kazoo_dbl_tb;
   bit          ring_dropping;               // rest of a frame that outlived a reset
   bit          ring_prev_normal;
   bit          ring_prev_in_valid;
-  int          ring_edges;                  // outputs are judged once the power-on reset has acted
+  bit          ring_acted;                  // the power-on reset has reached the ports
   logic [7:0]  drive_expect;
   logic [7:0]  drive_care;
   bit          drive_capture;
@@ -408,22 +417,25 @@ module kazoo_dbl_tb;
 
   // Every byte taken outside reset comes back exactly one ring cycle later
   always @(posedge ring_clk) begin : ring_monitor
+    bit judged;
     bit normal;
     bit expect_valid;
 
     if (running && !failed && !passed) begin
+      judged = ring_acted;
       normal = ring_held;
       ring_held = ring_catch2;
       ring_catch2 = ring_catch1;
       ring_catch1 = ring_rst_n;
+      if (!ring_held) begin
+        ring_acted = 1'b1;
+      end
 
       expect_valid = ring_forward && normal;
-      if (ring_edges < 2) begin
-        ring_edges = ring_edges + 1;
-      end else if (ring_out_valid !== expect_valid) begin
+      if (judged && ring_out_valid !== expect_valid) begin
         fail($sformatf("ring_out_valid %b, expected %b (ring word %0d)", ring_out_valid,
                        expect_valid, ring_prev_index));
-      end else if (expect_valid) begin
+      end else if (judged && expect_valid) begin
         if (((ring_out_data ^ ring_prev_expect) & ring_prev_care) !== 8'h00) begin
           fail($sformatf("ring byte %h, expected %h under mask %h (ring word %0d)",
                          ring_out_data, ring_prev_expect, ring_prev_care, ring_prev_index));
@@ -649,10 +661,12 @@ module kazoo_dbl_tb;
     int          limit;
     logic [23:0] mask;
     logic [23:0] value;
+    string       case_dir;
+    int          last;
 
-    // Ports at rest, both resets asserted
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    // Ports at rest, resets not yet asserted
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     s_axis_tdata = 16'h0;
     s_axis_tuser = 1'b0;
     s_axis_tlast = 1'b0;
@@ -682,6 +696,7 @@ module kazoo_dbl_tb;
     core_catch1 = 1'b0;
     core_catch2 = 1'b0;
     core_held = 1'b0;
+    core_acted = 1'b0;
     sink_stall = 0;
     noise = 16'hACE1;
     prev_out_valid = 1'b0;
@@ -709,7 +724,7 @@ module kazoo_dbl_tb;
     ring_dropping = 1'b0;
     ring_prev_normal = 1'b0;
     ring_prev_in_valid = 1'b0;
-    ring_edges = 0;
+    ring_acted = 1'b0;
     drive_expect = 8'h0;
     drive_care = 8'h0;
     drive_capture = 1'b0;
@@ -738,10 +753,14 @@ module kazoo_dbl_tb;
       test_name = "none";
       fail("no +test=NAME given");
     end
-    script_words[0] = 64'h0;
-    $readmemh({"tests/cases/", test_name, "/script.hex"}, script_words);
+    // The simulator has no X, so a short file is found by loading it over two different fills
+    case_dir = {"tests/cases/", test_name};
+    for (int i = 0; i < SCRIPT_DEPTH; i++) begin
+      script_words[i] = '0;
+    end
+    $readmemh({case_dir, "/script.hex"}, script_words);
     if (script_words[0][63:32] !== MAGIC) begin
-      fail({"cannot read tests/cases/", test_name, "/script.hex"});
+      fail({"cannot read ", case_dir, "/script.hex"});
     end
     case_flags = script_words[0][31:0];
     beat_count = int'(script_words[1]);
@@ -749,29 +768,52 @@ module kazoo_dbl_tb;
     ring_count = int'(script_words[3]);
     watchdog_ns = int'(script_words[4]);
     script_count = int'(script_words[5]);
+    last = HEADER_WORDS + script_count - 1;
     if (beat_count > BEAT_DEPTH || expect_count > EXPECT_DEPTH || ring_count > RING_DEPTH
-        || script_count + HEADER_WORDS > SCRIPT_DEPTH) begin
+        || last >= SCRIPT_DEPTH) begin
       fail("case larger than the bench's arrays");
+    end else if (script_words[last] == '0) begin
+      script_words[last] = '1;
+      $readmemh({case_dir, "/script.hex"}, script_words);
+      if (script_words[last] == '1) begin
+        fail("script.hex shorter than its count");
+      end
     end
+
     if (beat_count > 0) begin
-      beat_words[beat_count - 1] = 64'hx;
-      $readmemh({"tests/cases/", test_name, "/in.hex"}, beat_words, 0, beat_count - 1);
-      if ($isunknown(beat_words[beat_count - 1])) begin
-        fail("in.hex shorter than its count");
+      last = beat_count - 1;
+      beat_words[last] = '0;
+      $readmemh({case_dir, "/in.hex"}, beat_words, 0, last);
+      if (beat_words[last] == '0) begin
+        beat_words[last] = '1;
+        $readmemh({case_dir, "/in.hex"}, beat_words, 0, last);
+        if (beat_words[last] == '1) begin
+          fail("in.hex shorter than its count");
+        end
       end
     end
     if (expect_count > 0) begin
-      expect_words[expect_count - 1] = 96'hx;
-      $readmemh({"tests/cases/", test_name, "/out.hex"}, expect_words, 0, expect_count - 1);
-      if ($isunknown(expect_words[expect_count - 1])) begin
-        fail("out.hex shorter than its count");
+      last = expect_count - 1;
+      expect_words[last] = '0;
+      $readmemh({case_dir, "/out.hex"}, expect_words, 0, last);
+      if (expect_words[last] == '0) begin
+        expect_words[last] = '1;
+        $readmemh({case_dir, "/out.hex"}, expect_words, 0, last);
+        if (expect_words[last] == '1) begin
+          fail("out.hex shorter than its count");
+        end
       end
     end
     if (ring_count > 0) begin
-      ring_words[ring_count - 1] = 32'hx;
-      $readmemh({"tests/cases/", test_name, "/ring.hex"}, ring_words, 0, ring_count - 1);
-      if ($isunknown(ring_words[ring_count - 1])) begin
-        fail("ring.hex shorter than its count");
+      last = ring_count - 1;
+      ring_words[last] = '0;
+      $readmemh({case_dir, "/ring.hex"}, ring_words, 0, last);
+      if (ring_words[last] == '0) begin
+        ring_words[last] = '1;
+        $readmemh({case_dir, "/ring.hex"}, ring_words, 0, last);
+        if (ring_words[last] == '1) begin
+          fail("ring.hex shorter than its count");
+        end
       end
     end
 
@@ -800,8 +842,16 @@ module kazoo_dbl_tb;
     end
     sink_stall = (expect_count > 0) ? expect_words[0][95:64] : 0;
 
-    // Power-on reset, released between edges
+    // Power-on reset
+    // Both ports fall between edges, as in any later reset. A port held low from time 0 gives
+    // the synchronizers no falling edge in simulation, so they would clear one edge late.
     running = 1'b1;
+    #(POWER_ON_FALL_NS);
+    if (cycle != 0) begin
+      fail("core_clk period too short for the power-on reset to fall before its first edge");
+    end
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     repeat (10) @(posedge core_clk);
     ready_bound_ns = 7.0 * RING_PERIOD_NS + 4.0 * (core_high_ns + core_low_ns);  // core reset to ready
     #((core_high_ns + core_low_ns) * 0.37);
