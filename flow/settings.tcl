@@ -107,8 +107,13 @@ set north_pins {core_clk core_rst_n ring_* scan_* test_mode}
 # POWER GRID
 # Rails on M1 and M2 follow the rows. M5 straps cross the macros' M4 supply
 # bars, M6 joins them across, sparse M7 straps tie M6 to a full M8 and M9
-# mesh. Bumps stand on a 50 um pitch, so M8 and M9 repeat at 10 um to put
-# straps of both nets under every pad.
+# mesh. Bumps stand on a 50 um pitch and feed the M9 straps under their
+# 16 um pads. M8 and M9 repeat at 5 um, as densely as 1.4 um straps allow,
+# because the DRC deck wants 1 um between long M8 or M9 edges and M8 may be
+# at most 2 um wide. VDD straps stand 1.25 um west of each bump column and
+# VSS straps 1.25 um east of it, so every pad covers three straps of its
+# net. At 10 um the mesh carried most of the static drop, and a VDD pad
+# covered a single strap.
 set pdn_rail_width 0.018
 set pdn_m5_width 0.12
 set pdn_m5_pitch 5.4
@@ -119,12 +124,12 @@ set pdn_m6_offset 0.513
 set pdn_m7_width 0.544
 set pdn_m7_pitch 25.0
 set pdn_m7_offset 2.0
-set pdn_m8_width 1.6
-set pdn_m8_pitch 10.0
+set pdn_m8_width 1.4
+set pdn_m8_pitch 5.0
 set pdn_m8_offset 2.0
-set pdn_m9_width 1.6
-set pdn_m9_pitch 10.0
-set pdn_m9_offset 2.0
+set pdn_m9_width 1.4
+set pdn_m9_pitch 5.0
+set pdn_m9_offset 2.67                     ;# first VDD strap at x = 3.75 um
 # V6 wants 45 nm between cuts, V8 a wider pitch than the default arrays.
 set pdn_m6_m7_cut_pitch 0.078
 set pdn_m8_m9_cut_pitch 0.114

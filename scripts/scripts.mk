@@ -103,3 +103,20 @@ sram-duty: $(WORKLOAD_DIR)/activity.log
 design-targets: $(CHECK_DEF) $(CHECK_NETLIST) scripts/check_floorplan.py $(LAYOUT_SETTINGS)
 	@mkdir -p $(SCRIPTS_OUT)
 	$(call report,python3 scripts/design_targets.py $(CHECK_DEF) --netlist $(CHECK_NETLIST),$(SCRIPTS_OUT)/design_targets.txt)
+
+# IR DROP MAP
+# Drawn from a sign-off run's drop files and the DEF that the run analysed,
+# scaled to 1.25 times full load. ir-sources prints the [power] feed points
+# for the bumps from a routed DEF's M9 straps.
+IR_RUN         ?= build/signoff/kazoo_dbl
+IR_MAP         ?= $(IR_RUN)/ir_map.png
+IR_SOURCES_DEF ?= $(CHECK_DEF)
+MACRO_LEFS      = $(foreach macro,fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: ir-map ir-sources
+ir-map: $(IR_RUN)/ir/VDD.voltage.csv $(IR_RUN)/ir/VSS.voltage.csv $(IR_RUN)/layout/final.def scripts/ir_map.py
+	python3 scripts/ir_map.py draw --run $(IR_RUN) --def $(IR_RUN)/layout/final.def \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --out $(IR_MAP)
+
+ir-sources: $(IR_SOURCES_DEF) scripts/ir_map.py
+	@python3 scripts/ir_map.py sources --def $(IR_SOURCES_DEF)

@@ -104,13 +104,13 @@ reason = "test_mode takes both reset ports past their synchronizers, and the tes
 # CORE AND RING HANDSHAKES
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.commit_ack", "u_cdc.grid_ack", "u_cdc.bist_ack", "u_cdc.status_req"]
-reason = "four-phase acknowledges and the status request into the ring domain through u_cdc.u_core_to_ring_sync"
+from = ["u_cdc.commit_ack", "u_cdc.grid_ack", "u_cdc.bist_ack", "u_cdc.status_req", "u_cdc.core_probe_ack", "u_cdc.ring_probe"]
+reason = "four-phase acknowledges, the status request and the reset probes into the ring domain through u_cdc.u_core_to_ring_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_rst_sync.stage3", "u_cdc.commit_req", "u_cdc.grid_req", "u_cdc.bist_req", "u_cdc.status_ack"]
-reason = "ring reset and four-phase requests and status acknowledge into the core domain through u_cdc.u_ring_to_core_sync"
+from = ["u_cdc.commit_req", "u_cdc.grid_req", "u_cdc.bist_req", "u_cdc.status_ack", "u_cdc.core_probe", "u_cdc.ring_probe_ack"]
+reason = "four-phase requests, the status acknowledge and the reset probes into the core domain through u_cdc.u_ring_to_core_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -132,3 +132,74 @@ reason = "the pixel is TDATA[11:0], and the interface ignores TDATA[15:12] on in
 what = "constant_output"
 names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
 reason = "the interface drives TDATA[15:12] low on output"
+
+# POWER AND IR
+# Power is taken over the full-rate window of the workload run. SRAM power is
+# the specification's figure when enabled every cycle, scaled by the enable
+# duty that the SRAM duty probes counted in that window: 12.51% on the busiest
+# line-buffer macro (2.0 mW x 0.1251) and 14.06% on each grid macro
+# (3.0 mW x 0.1406). Sign-off adds these to the power of the kit's SRAM
+# views, whose clock pin draws power on every edge whatever the enable, so
+# the SRAM power that the IR check sees is well above the specification's.
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
+macro_mw.fakeram_256x64 = 0.250
+macro_mw.fakeram_256x128 = 0.422
+
+# Bumps stand on a 50 um grid from (25, 25), which is VDD, and alternate nets
+# in both directions. Only bumps whose 16 um pad lies wholly over the die
+# count. Each pad feeds every M9 strap of its net that lies wholly under it,
+# at five points 3.5 um apart centred on the bump. The list is written by
+# 'scripts/ir_map.py sources' from the routed DEF's M9 straps, and must be
+# written again when the M9 pitch or offset changes.
+sources.VDD = [
+  ["M9", 18.75, 18], ["M9", 18.75, 21.5], ["M9", 18.75, 25], ["M9", 18.75, 28.5], ["M9", 18.75, 32],
+  ["M9", 23.75, 18], ["M9", 23.75, 21.5], ["M9", 23.75, 25], ["M9", 23.75, 28.5], ["M9", 23.75, 32],
+  ["M9", 28.75, 18], ["M9", 28.75, 21.5], ["M9", 28.75, 25], ["M9", 28.75, 28.5], ["M9", 28.75, 32],
+  ["M9", 118.75, 18], ["M9", 118.75, 21.5], ["M9", 118.75, 25], ["M9", 118.75, 28.5], ["M9", 118.75, 32],
+  ["M9", 123.75, 18], ["M9", 123.75, 21.5], ["M9", 123.75, 25], ["M9", 123.75, 28.5], ["M9", 123.75, 32],
+  ["M9", 128.75, 18], ["M9", 128.75, 21.5], ["M9", 128.75, 25], ["M9", 128.75, 28.5], ["M9", 128.75, 32],
+  ["M9", 218.75, 18], ["M9", 218.75, 21.5], ["M9", 218.75, 25], ["M9", 218.75, 28.5], ["M9", 218.75, 32],
+  ["M9", 223.75, 18], ["M9", 223.75, 21.5], ["M9", 223.75, 25], ["M9", 223.75, 28.5], ["M9", 223.75, 32],
+  ["M9", 228.75, 18], ["M9", 228.75, 21.5], ["M9", 228.75, 25], ["M9", 228.75, 28.5], ["M9", 228.75, 32],
+  ["M9", 68.75, 68], ["M9", 68.75, 71.5], ["M9", 68.75, 75], ["M9", 68.75, 78.5], ["M9", 68.75, 82],
+  ["M9", 73.75, 68], ["M9", 73.75, 71.5], ["M9", 73.75, 75], ["M9", 73.75, 78.5], ["M9", 73.75, 82],
+  ["M9", 78.75, 68], ["M9", 78.75, 71.5], ["M9", 78.75, 75], ["M9", 78.75, 78.5], ["M9", 78.75, 82],
+  ["M9", 168.75, 68], ["M9", 168.75, 71.5], ["M9", 168.75, 75], ["M9", 168.75, 78.5], ["M9", 168.75, 82],
+  ["M9", 173.75, 68], ["M9", 173.75, 71.5], ["M9", 173.75, 75], ["M9", 173.75, 78.5], ["M9", 173.75, 82],
+  ["M9", 178.75, 68], ["M9", 178.75, 71.5], ["M9", 178.75, 75], ["M9", 178.75, 78.5], ["M9", 178.75, 82],
+  ["M9", 18.75, 118], ["M9", 18.75, 121.5], ["M9", 18.75, 125], ["M9", 18.75, 128.5], ["M9", 18.75, 132],
+  ["M9", 23.75, 118], ["M9", 23.75, 121.5], ["M9", 23.75, 125], ["M9", 23.75, 128.5], ["M9", 23.75, 132],
+  ["M9", 28.75, 118], ["M9", 28.75, 121.5], ["M9", 28.75, 125], ["M9", 28.75, 128.5], ["M9", 28.75, 132],
+  ["M9", 118.75, 118], ["M9", 118.75, 121.5], ["M9", 118.75, 125], ["M9", 118.75, 128.5], ["M9", 118.75, 132],
+  ["M9", 123.75, 118], ["M9", 123.75, 121.5], ["M9", 123.75, 125], ["M9", 123.75, 128.5], ["M9", 123.75, 132],
+  ["M9", 128.75, 118], ["M9", 128.75, 121.5], ["M9", 128.75, 125], ["M9", 128.75, 128.5], ["M9", 128.75, 132],
+  ["M9", 218.75, 118], ["M9", 218.75, 121.5], ["M9", 218.75, 125], ["M9", 218.75, 128.5], ["M9", 218.75, 132],
+  ["M9", 223.75, 118], ["M9", 223.75, 121.5], ["M9", 223.75, 125], ["M9", 223.75, 128.5], ["M9", 223.75, 132],
+  ["M9", 228.75, 118], ["M9", 228.75, 121.5], ["M9", 228.75, 125], ["M9", 228.75, 128.5], ["M9", 228.75, 132],
+]
+sources.VSS = [
+  ["M9", 71.25, 18], ["M9", 71.25, 21.5], ["M9", 71.25, 25], ["M9", 71.25, 28.5], ["M9", 71.25, 32],
+  ["M9", 76.25, 18], ["M9", 76.25, 21.5], ["M9", 76.25, 25], ["M9", 76.25, 28.5], ["M9", 76.25, 32],
+  ["M9", 81.25, 18], ["M9", 81.25, 21.5], ["M9", 81.25, 25], ["M9", 81.25, 28.5], ["M9", 81.25, 32],
+  ["M9", 171.25, 18], ["M9", 171.25, 21.5], ["M9", 171.25, 25], ["M9", 171.25, 28.5], ["M9", 171.25, 32],
+  ["M9", 176.25, 18], ["M9", 176.25, 21.5], ["M9", 176.25, 25], ["M9", 176.25, 28.5], ["M9", 176.25, 32],
+  ["M9", 181.25, 18], ["M9", 181.25, 21.5], ["M9", 181.25, 25], ["M9", 181.25, 28.5], ["M9", 181.25, 32],
+  ["M9", 21.25, 68], ["M9", 21.25, 71.5], ["M9", 21.25, 75], ["M9", 21.25, 78.5], ["M9", 21.25, 82],
+  ["M9", 26.25, 68], ["M9", 26.25, 71.5], ["M9", 26.25, 75], ["M9", 26.25, 78.5], ["M9", 26.25, 82],
+  ["M9", 31.25, 68], ["M9", 31.25, 71.5], ["M9", 31.25, 75], ["M9", 31.25, 78.5], ["M9", 31.25, 82],
+  ["M9", 121.25, 68], ["M9", 121.25, 71.5], ["M9", 121.25, 75], ["M9", 121.25, 78.5], ["M9", 121.25, 82],
+  ["M9", 126.25, 68], ["M9", 126.25, 71.5], ["M9", 126.25, 75], ["M9", 126.25, 78.5], ["M9", 126.25, 82],
+  ["M9", 131.25, 68], ["M9", 131.25, 71.5], ["M9", 131.25, 75], ["M9", 131.25, 78.5], ["M9", 131.25, 82],
+  ["M9", 221.25, 68], ["M9", 221.25, 71.5], ["M9", 221.25, 75], ["M9", 221.25, 78.5], ["M9", 221.25, 82],
+  ["M9", 226.25, 68], ["M9", 226.25, 71.5], ["M9", 226.25, 75], ["M9", 226.25, 78.5], ["M9", 226.25, 82],
+  ["M9", 231.25, 68], ["M9", 231.25, 71.5], ["M9", 231.25, 75], ["M9", 231.25, 78.5], ["M9", 231.25, 82],
+  ["M9", 71.25, 118], ["M9", 71.25, 121.5], ["M9", 71.25, 125], ["M9", 71.25, 128.5], ["M9", 71.25, 132],
+  ["M9", 76.25, 118], ["M9", 76.25, 121.5], ["M9", 76.25, 125], ["M9", 76.25, 128.5], ["M9", 76.25, 132],
+  ["M9", 81.25, 118], ["M9", 81.25, 121.5], ["M9", 81.25, 125], ["M9", 81.25, 128.5], ["M9", 81.25, 132],
+  ["M9", 171.25, 118], ["M9", 171.25, 121.5], ["M9", 171.25, 125], ["M9", 171.25, 128.5], ["M9", 171.25, 132],
+  ["M9", 176.25, 118], ["M9", 176.25, 121.5], ["M9", 176.25, 125], ["M9", 176.25, 128.5], ["M9", 176.25, 132],
+  ["M9", 181.25, 118], ["M9", 181.25, 121.5], ["M9", 181.25, 125], ["M9", 181.25, 128.5], ["M9", 181.25, 132],
+]
