@@ -47,3 +47,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,622
      - 002_first_signoff.rst
+   * - 003
+     - 0bd0ce1 wiring, new M8/M9
+     - Power, IR and grid checks
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 003_ir_bumps.rst
