@@ -11,26 +11,30 @@ macro, `kazoo_dbl`, in ASAP7 at 1.1 GHz, with about 50,000 placed cells and
 
 ![Routed layout](runs/001_first_route.png)
 
-**Status: not signed off.** The design has been routed to GDS and its timing
-checks pass, but no whole sign-off run has passed yet. Every known miss is
-listed in `signoff/pending` with its reason. RTL freeze has not been declared.
+The static IR map at 1.25 times full load is `runs/003_ir_map.png`.
+
+**Status: not signed off.** The design is routed to GDS, RTL freeze is
+declared (commit df8f97b) and the outline is fixed, but no whole sign-off run
+has passed yet. Every known miss is listed in `signoff/pending` with its
+figure and reason, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps | +53.4 ps slack | 001, sign-off slack |
-| Hold at SS and FF | 0 ps | +6.1 ps slack | 001, sign-off slack |
-| Throughput | 1,000 pixels per 1,000 cycles | 1,000 | testbench `test=workload` |
+| Core clock, setup at SS with OCV | 909 ps | +35.1 ps slack | 002, sign-off slack |
+| Hold at SS and FF | 0 ps | +8.7 ps slack | 002, sign-off slack |
+| Throughput | 1,000 pixels per 1,000 cycles | 1,000 | 002, testbench `test=workload` |
 | Luma latency | two lines plus 16 cycles | 8 cycles after input (y+2, x+2) at full and quarter rate | testbench `test=workload`, `test=partial` |
-| Placed cells | about 50,000 | 50,323 (taps, fill excluded) | 001 |
-| Utilization | 54% at the outline | 53.5% (outline not frozen) | 001 |
-| Outline | 3:2 landscape | 234.9 x 156.6 um (estimate until RTL freeze) | 001 |
-| SLVT share | at most 28% of cells | 4.0% at synthesis | 000 |
-| Static IR drop | 2.4% at the workload's power | not run yet | |
-| Idle and partial-load power | at most 15% and 40% of full load | not run yet | |
-| SRAM enable | none at idle, line buffer at most 50% | not run yet | |
-| DRC, LVS | no marker beyond a stock block's | router DRC 0; sign-off decks not run yet | 001 |
+| Placed cells | about 50,000 | 50,114 (taps, fill excluded) | 002 |
+| Utilization | 54% | 53.4% (nearest 54% on the row grid) | 002 |
+| Outline | 3:2 landscape | 234.90 x 156.60 um, 36,785 um2 | 002 |
+| SLVT share | at most 28% of cells | 9.98% | routed build of 0bd0ce1, design-targets check |
+| Static IR drop | 2.4% at the workload's power | VDD 1.50%, VSS 2.07% (bumps as feed points) | 003 |
+| Idle power | at most 15% of full load | 14.1% (2.49 of 17.62 mW) | routed build of df8f97b, power check |
+| Partial-load power | at most 40% of full load | 36.6% (6.46 mW) | routed build of df8f97b, power check |
+| SRAM enable | none at idle, line buffer at most 50% | 0% at idle, line buffer 12.5%, grid 14.1% at full load | routed build of 0bd0ce1, SRAM duty check |
+| DRC, LVS | no marker beyond a stock block's | pass (DRC on 77 of 384 windows) | 002 |
 
 Figures name the run that made them; records are in `runs/`, with the table
 of runs in `runs/index.rst`.
@@ -41,7 +45,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the function checks of the sign-off command (lock, design, testbench),
+It runs the function checks of the sign-off command (lock, design, testbench,
+coverage and mutants),
 the reference model's tests, the check of the generated test cases, the flow
 through detailed placement, equivalence of the placed netlist with the RTL,
 the early sign-off of the constraints on the placed design, and the floorplan
