@@ -892,7 +892,28 @@ def case_resets():
     case.read_status(0, after_ring_reset)
     frame_and_drain()
 
-    # 14. After a core reset the ring side sends the committed copy, not the working
+    # 14. Ring reset while a GRID_WRITE request waits at the stopped core. The reset clears
+    # GRID_PENDING at once. The core may still take the old request when its clock starts,
+    # so the word is the one already held and the grid is the same either way.
+    case.step()
+    waddr = model.node_address(0, 2)
+    word = case.grid_memory[waddr]
+    case.op(OP_CLOCK_STOP)
+    case.grid_write(waddr, word, retry=False)
+    case.registers.status |= grid_pending
+    case.ring_idle(20)
+    case.read_status(grid_pending, grid_pending)
+    case.reset(True, 3, phase=140)
+    case.registers.status = 0
+    case.read(model.REG_ID, model.ID_VALUE)
+    case.read_status(0, after_ring_reset)
+    case.ring_idle(40)
+    case.read_status(0, grid_pending)
+    case.op(OP_CLOCK_START)
+    case.poll_status(grid_pending, 0)
+    frame_and_drain()
+
+    # 15. After a core reset the ring side sends the committed copy, not the working
     # registers written since the last COMMIT
     case.step()
     case.commit()
@@ -905,7 +926,7 @@ def case_resets():
     case.wait_committed()
     frame_and_drain()
 
-    # 15. Core reset while a one-pixel line is filled. The rest of its frame is not offered.
+    # 16. Core reset while a one-pixel line is filled. The rest of its frame is not offered.
     case.step()
     cut = case.frame(content(), gate=True, short=(3, 1))
     info = case.frame(content(), idle_first=0)
