@@ -57,3 +57,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 
      - 003_ir_bumps.rst
+   * - 004
+     - c187b1c
+     - Whole sign-off (FAIL: mutants, caught at 77cdca9)
+     - +30.7 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 7,578
+     - 004_frozen_signoff.rst
