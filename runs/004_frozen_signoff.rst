@@ -63,6 +63,27 @@ The power figure rose because the configuration now adds the duty-scaled SRAM
 power of the specification to what the SRAMs' views already charge; the
 standard-cell power fell with the clock gating.
 
+Project checks
+--------------
+
+``make project-checks`` then ran on the same build and passed every item:
+
+.. code-block:: text
+
+    PASS scan shift simulation: 0 item(s) failed           (8 chains, 595 to 1,149 flops)
+    PASS unknown control outputs: 0 item(s) failed
+    PASS full power: standard cells 17.634 mW (sequential 5.277, combinational 10.245, clock 2.113)
+    PASS idle power: standard cells 2.492 mW (sequential 0.698, combinational 0.884, clock 0.911)
+    PASS partial power: standard cells 6.459 mW (sequential 2.049, combinational 3.120, clock 1.291)
+    PASS idle ratio: 14.1% of full load, limit 15%
+    PASS partial ratio: 36.6% of full load, limit 40%
+    PASS SRAM duty: 0 item(s) failed                       (line buffer 12.49 to 12.51%, grid 14.06% at full load, all 0% at idle)
+    PASS SLVT share: 5051 of 50053 standard cells (10.09%), limit 28%
+    PASS floorplan check: 0 item(s) failed
+
+Power here used the project's own extraction of the routed DEF, since the
+flow writes no SPEF.
+
 Mutants and what followed
 -------------------------
 

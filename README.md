@@ -32,11 +32,11 @@ recorded in `runs/`.
 | Placed cells | about 50,000 | 50,053 (taps, fill excluded) | 004 |
 | Utilization | 54% | 53.3% (nearest 54% on the row grid) | 004 |
 | Outline | 3:2 landscape | 234.90 x 156.60 um, 36,785 um2 | 004 |
-| SLVT share | at most 28% of cells | 9.98% | routed build of 0bd0ce1, design-targets check |
+| SLVT share | at most 28% of cells | 10.09% | 004, design-targets check |
 | Static IR drop | 2.4% at the workload's power | 2.06% (bumps as feed points) | 004, sign-off ir |
-| Idle power | at most 15% of full load | 14.1% (2.49 of 17.62 mW) | routed build of df8f97b, power check |
-| Partial-load power | at most 40% of full load | 36.6% (6.46 mW) | routed build of df8f97b, power check |
-| SRAM enable | none at idle, line buffer at most 50% | 0% at idle, line buffer 12.5%, grid 14.1% at full load | routed build of 0bd0ce1, SRAM duty check |
+| Idle power | at most 15% of full load | 14.1% (2.49 of 17.63 mW) | 004, power check |
+| Partial-load power | at most 40% of full load | 36.6% (6.46 mW) | 004, power check |
+| SRAM enable | none at idle, line buffer at most 50% | 0% at idle, line buffer 12.5%, grid 14.1% at full load | 004, SRAM duty check |
 | DRC, LVS | no marker beyond a stock block's | pass (DRC on 77 of 384 windows) | 004 |
 
 Figures name the run that made them; records are in `runs/`, with the table
