@@ -66,3 +66,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_pixels_per_kcycle"   # input pixels accepted per 1,000 cycles in the workload run
 min = 1000
+
+# OUTLINE
+# Fixed at RTL freeze: a 3:2 landscape die of 234.90 x 156.60 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36785
+max = 36786
