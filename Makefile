@@ -65,9 +65,12 @@ equiv: $(EQ_NETLIST) $(SYNTH_NETLIST)
 
 # SIGN-OFF
 # The project's own checks run after the command, whatever its verdict, and
-# the target fails if either fails.
+# the target fails if either fails. SIGNOFF_FLAGS adds --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   ?= build/signoff/$(TOP)
+
 signoff: all
-	status=0; signoff run $(CONFIG) -j 4 --out build/signoff/$(TOP) || status=1; \
+	status=0; signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) project-checks || status=1; exit $$status
 
 # MODEL
