@@ -48,6 +48,7 @@ early-synth: $(SYNTH_NETLIST)
 LAYOUT_GOAL ?= gds
 include flow/layout.mk
 include scripts/scripts.mk
+include scripts/pictures.mk
 
 PLACED_DEF     ?= $(LAYOUT_DIR)/3_3_detail_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_detail_place.v
