@@ -33,6 +33,13 @@ module kazoo_dbl_tb;
   localparam logic [7:0] OP_CHECK_CAPTURE = 8'h10;
   localparam logic [7:0] OP_TEST_MODE = 8'h11;
 
+  // SRAM IDLE
+  localparam logic [7:0] RING_REG_WRITE = 8'h01;
+  localparam logic [7:0] RING_GRID_WRITE = 8'h03;
+  localparam logic [7:0] RING_CONTROL = 8'h01;
+  localparam int GRID_HOLD_CYCLES = 128;    // request crossing, probes after a reset, write
+  localparam int BIST_HOLD_CYCLES = 2816;   // 2,560 March C- operations and the request crossing
+
   // SOURCE STATES
   localparam int SOURCE_LOAD = 0;
   localparam int SOURCE_WAIT = 1;
@@ -200,6 +207,15 @@ module kazoo_dbl_tb;
   real         ready_worst_ns;
   real         ready_best_ns;
   int          ready_count;
+  int          sram_idle_cycles;
+  int          grid_hold;
+  int          bist_hold;
+  int          grid_claims;                 // GRID_WRITE frames for this node seen on ring_in
+  int          bist_claims;                 // CONTROL writes with BIST_START seen on ring_in
+  int          grid_claims_taken;
+  int          bist_claims_taken;
+  bit          grid_claim;                  // such a frame is on ring_in now
+  bit          bist_claim;
 
   always @(negedge core_rst_n) begin
     core_catch1 = 1'b0;
@@ -219,6 +235,7 @@ module kazoo_dbl_tb;
     int          latency;
     int          reference;
     int          marker;
+    bit          frame_open;
 
     if (running && !failed && !passed) begin
       cycle = cycle + 1;
@@ -344,6 +361,32 @@ module kazoo_dbl_tb;
         end
       end
 
+      // SRAM idle
+      // No SRAM may be enabled while no pixel is in flight, that is, once the last output of
+      // the previous frame has been issued and while no TUSER pixel has been taken since.
+      // Only a grid write, until GRID_PENDING falls, and BIST, until its result is sent, use
+      // the macros outside frames. The ports show none of these edges, so a frame is open
+      // here until its last output has been handed over (a parked TUSER pixel included), and
+      // each GRID_WRITE or BIST_START frame on ring_in holds the design busy for a bounded
+      // time. A frame sent while core_clk is stopped is seen through its count.
+      if (grid_claim || grid_claims != grid_claims_taken) begin
+        grid_claims_taken = grid_claims;
+        grid_hold = GRID_HOLD_CYCLES;
+      end else if (settled && grid_hold > 0) begin
+        grid_hold = grid_hold - 1;
+      end
+      frame_open = out_ptr < expect_count && expect_frame[out_ptr] <= last_sof_frame;
+      if (bist_claim || bist_claims != bist_claims_taken) begin
+        bist_claims_taken = bist_claims;
+        bist_hold = BIST_HOLD_CYCLES;
+      end else if (settled && !frame_open && bist_hold > 0) begin
+        bist_hold = bist_hold - 1;
+      end
+      kdb_bench_state::sram_idle = settled && !frame_open && grid_hold == 0 && bist_hold == 0;
+      if (kdb_bench_state::sram_idle) begin
+        sram_idle_cycles = sram_idle_cycles + 1;
+      end
+
       // Source
       if (source_state == SOURCE_LOAD) begin
         if (in_ptr >= beat_count) begin
@@ -462,6 +505,40 @@ module kazoo_dbl_tb;
       if (ring_in_valid && drive_trigger) begin
         trigger_seen = 1'b1;
       end
+    end
+  end
+
+  // RING REQUESTS
+  // Frames on ring_in are split as the node splits them, at every cycle with ring_in_valid
+  // low. A claim lasts from the byte that names the request to the end of the frame, and is
+  // raised whether or not the node then accepts the request.
+  int          ring_byte;
+  logic [7:0]  ring_hop;
+  logic [7:0]  ring_command;
+  logic [7:0]  ring_address;
+
+  always @(posedge ring_clk) begin : ring_requests
+    if (ring_in_valid !== 1'b1) begin
+      ring_byte = -1;
+      grid_claim = 1'b0;
+      bist_claim = 1'b0;
+    end else begin
+      ring_byte = ring_byte + 1;
+      case (ring_byte)
+        0: ring_hop = ring_in_data;
+        1: begin
+          ring_command = ring_in_data;
+          grid_claim = ring_hop == 8'h00 && ring_command == RING_GRID_WRITE;
+          grid_claims = grid_claims + int'(grid_claim);
+        end
+        2: ring_address = ring_in_data;
+        3: begin
+          bist_claim = ring_hop == 8'h00 && ring_command == RING_REG_WRITE
+                       && ring_address == RING_CONTROL && ring_in_data[1];
+          bist_claims = bist_claims + int'(bist_claim);
+        end
+        default: ;
+      endcase
     end
   end
 
@@ -634,6 +711,10 @@ module kazoo_dbl_tb;
       $display("reset: s_axis_tready rose %0.3f to %0.3f ns after core_rst_n, on %0d resets, bound %0.3f ns",
                ready_best_ns, ready_worst_ns, ready_count, ready_bound_ns);
     end
+    if (sram_idle_cycles == 0) begin
+      fail("no idle cycle in which to check the SRAM enables");
+    end
+    $display("sram: every enable low in %0d idle cycles", sram_idle_cycles);
     $display("FIGURE cycles %0d", cycle);
     if (case_flags[0]) begin
       if (offer_cycles == 0) begin
@@ -745,6 +826,17 @@ module kazoo_dbl_tb;
     arm_length = 0;
     arm_phase = 0;
     reset_busy = 1'b0;
+    kdb_bench_state::sram_idle = 1'b0;
+    sram_idle_cycles = 0;
+    grid_hold = 0;
+    bist_hold = 0;
+    ring_byte = -1;
+    grid_claim = 1'b0;
+    bist_claim = 1'b0;
+    grid_claims = 0;
+    bist_claims = 0;
+    grid_claims_taken = 0;
+    bist_claims_taken = 0;
     watchdog_ns = 1000;
 
     // Case files
@@ -982,3 +1074,4 @@ module kazoo_dbl_tb;
   end
 
 endmodule
+

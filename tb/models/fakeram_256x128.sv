@@ -1,4 +1,13 @@
 // Behavioural model of the 256x128 SRAM macro with ordinary writes.
+
+// Both SRAM models carry the package, so that either one can be read first.
+`ifndef KDB_BENCH_STATE
+`define KDB_BENCH_STATE
+package kdb_bench_state;
+  bit sram_idle = 1'b0;          // set by the testbench while no pixel is in flight
+endpackage
+`endif
+
 module fakeram_256x128 (
   input  logic        clk,
   input  logic        ce_in,
@@ -27,6 +36,14 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in] | {127'd0, stuck};
+    end
+  end
+
+  // No macro may be enabled while the testbench holds the design idle. The enable is read
+  // at the falling edge, clear of the rising edge whose registers set it.
+  always @(negedge clk) begin
+    if (kdb_bench_state::sram_idle && ce_in !== 1'b0) begin
+      $error("%m: enabled while the design is idle");
     end
   end
 
