@@ -659,7 +659,20 @@ def case_frames():
     case.wait_committed()
     case.assert_out_below(info["first_out"])
     case.release()
-    case.frame(content(96), gate=True)
+    info = case.frame(content(96), gate=True)
+
+    # Spacing 4 at a width of 4 mod 16, where each line ends in a four-pixel segment and the
+    # interpolator has the least time to fetch the next line's first segments. The spacing
+    # then goes to 8 and back to 4 between back-to-back frames of that size.
+    for sx in (4, 8, 4):
+        case.step()
+        case.wait_in(info["first_beat"])
+        case.program(random_config(rng, 68, 16, sx, 4))
+        case.commit()
+        case.wait_committed()
+        case.assert_in_below(info["last_beat"] + 1)
+        case.release()
+        info = case.frame(content(68), gate=True)
     case.step()
     case.end()
     return case
