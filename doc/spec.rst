@@ -389,9 +389,10 @@ recorded run repeats them.
 
 The worst windows at widths that are not a multiple of 16 (5 accesses in 16 cycles at W = 68, 4 at
 W = 72 and 76) were counted by a probe outside the testbench, on copies of
-the ``test=blanking`` and ``test=backpressure`` cases. The testbench sees
-only the ports and cannot count bank accesses, but it runs the same widths
-back to back against the model (section Verification).
+the ``test=blanking`` and ``test=backpressure`` cases. The testbench cannot
+count bank accesses, because apart from the SRAM enables at idle it sees only
+the ports, but it runs the same widths back to back against the model
+(section Verification).
 
 The SRAM duty check counts the enables of every macro in the three windows of
 ``test=workload`` (section Power). On the routed netlist of commit 0bd0ce1 it
@@ -913,7 +914,9 @@ model and is selected by ``+test=NAME``.
      - 64 x 16 and 96 x 16 frames, each on a set of random noise settings
        and table committed during the frame before, with one width change
        and one spacing change, and a commit between a start of frame and its
-       first output
+       first output. Then three 68 x 16 frames at spacings 4, 8 and 4, the
+       last two back to back, whose lines end in a four-pixel segment and
+       give the interpolator its tightest slot timing (5 cycles of margin)
    * - ``resets``
      - A core reset and a ring reset in mid-traffic, a whole ring frame
        during a ring reset, a ring reset during and right after a
@@ -965,12 +968,48 @@ model and is selected by ``+test=NAME``.
        error flag back to the ring. Then a frame that shows which grid
        writes landed
 
+Every run also checks that no SRAM is enabled while the design is idle
+(section Power). The testbench derives idle from the ports: no frame open
+from its ``TUSER`` pixel until its last output has been handed over, and no
+``GRID_WRITE`` or ``BIST_START`` for the node on the ring within a bounded
+time (128 and 2,816 ``core_clk`` cycles). The SRAM models raise an error on
+any enable in that state, and each run fails if it saw no idle cycle.
+
+Three mutants of the sign-off's draw over all modules survive (27 of 30
+caught, and 18 of 20 in control logic). We read the RTL for each and found
+no input that makes it visible at a port:
+
+* ``kdb_coef_interp``, a slot never marked free when the accumulators take
+  it. A slot may be refilled only after it is taken, and the refill is
+  written 14 cycles after its column job starts. The job for the second
+  segment of line y + 1 can start one cycle after the last segment of line y
+  is taken at x = X, the largest multiple of 2^SX below W, and its slot is
+  taken at x = 2^SX - 1 of line y + 1. The issue advances at most one
+  position a cycle, so the slot is ready at least W - X + 2^SX - 15 cycles
+  early. That is 5 cycles at SX = 4 with W = 4 mod 16, and at least 17 for
+  every other boundary inside a line. A line's first slot is guarded by
+  ``start_valid``, which the mutant leaves alone. The accumulators therefore
+  never wait for a slot, and the mutant changes no decision. ``test=frames``
+  reaches the 5-cycle case.
+* ``kdb_line_timing``, the bank read register's valid flags reset to bank 1
+  instead of none. After a core reset, bank 1's tag holds the address of its
+  last read and looks current. Only the writes of rows 0 and 1 use the tags,
+  to skip their own read, so at most the row-0 write of one group takes the
+  other three row slots of its word from the read register. Those slots hold
+  rows of the frame that the reset cut, and the new frame writes rows 1 to 3
+  into them before any output reads them. The write and ``s_axis_tready``
+  keep their timing.
+* ``kdb_cdc``, bit 1 of the decremented probe count stuck at 0. The count is
+  decremented only from 2 or 1, where that bit is 0 anyway, so the mutant
+  differs only in states that no input reaches.
+
 These cases stay open:
 
 * The bank accesses in the worst 16-cycle windows (section Memories) are
   counted by a probe outside the testbench, on copies of the
   ``test=blanking`` and ``test=backpressure`` cases, because the testbench
-  sees only the ports. No testbench run counts or bounds them. The runs check
+  sees only the ports and the SRAM enables at idle. No testbench run counts
+  or bounds them. The runs check
   only the outputs at those widths against the model.
 * A ring reset while a grid request is on its way to the core with
   ``core_clk`` stopped can write a half-overwritten word to the old address
