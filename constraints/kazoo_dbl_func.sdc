@@ -54,7 +54,14 @@ set ring_scan_in   [get_ports {scan_in[7]}]
 set ring_scan_out  [get_ports {scan_out[7]}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing models are written with sdc_timing_model set, which
+# leaves the clock ports undriven, so that no model carries a driver's delay
+# into its arcs. The chip's own clock drivers take that place.
+if {[info exists sdc_timing_model] && $sdc_timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 2 $s_axis_outputs
 set_load 8 $m_axis_outputs
 set_load 4 $ring_outputs
