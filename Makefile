@@ -7,7 +7,7 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 CONFIG    := signoff/$(TOP).toml
 
 .DEFAULT_GOAL := all
-.PHONY: all synth early-synth equiv signoff model-test cases-check clean FORCE
+.PHONY: all synth early-synth equiv signoff model-test cases-check views clean FORCE
 .PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
 
 include tools/tools.mk
@@ -48,6 +48,7 @@ early-synth: $(SYNTH_NETLIST)
 LAYOUT_GOAL ?= gds
 include flow/layout.mk
 include scripts/scripts.mk
+include flow/views.mk
 include scripts/pictures.mk
 
 PLACED_DEF     ?= $(LAYOUT_DIR)/3_3_detail_place.def
