@@ -86,7 +86,9 @@ $(WORKLOAD_DIR)/activity.log: $(WORKLOAD_DIR)/windows.txt $(CHECK_DEF) scripts/a
 
 # POWER
 # Extracted parasitics come from a SPEF where the layout wrote one, else from
-# extraction of the routed DEF, else from the placement estimate.
+# extraction of the routed DEF, else from the placement estimate. Each
+# window's power is also broken down by kind, clock network, unit and
+# threshold voltage in $(POWER_DIR)/breakdown.txt.
 POWER_DIR        = $(SCRIPTS_OUT)/power
 POWER_PARASITICS ?= $(if $(CHECK_SPEF),spef,$(if $(filter 6_final,$(CHECK_STAGE)),extract,estimate))
 
