@@ -11,6 +11,7 @@ CONFIG    := signoff/$(TOP).toml
 .PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
 
 include tools/tools.mk
+include tools/proofs.mk
 
 # BUILD FOLDER
 # build/ is normally a link to a cache folder. A missing one becomes a plain
