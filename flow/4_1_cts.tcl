@@ -18,7 +18,10 @@ set dbu [$block getDbUnitsPerMicron]
 set sdc_mode all
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+foreach {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set_extraction_rules_file $rc_rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -204,10 +207,10 @@ foreach entry $sram_clocks {
     [$inst getName] $arrival [[$buffer_input getNet] getName] $level [expr {double($best_distance) / $dbu}]]
 }
 
-# The tree builder leaves small gated clocks without a tree (up to 32
+# The tree builder leaves small gated clocks without a tree (up to 37
 # registers were seen). Such a net, driven straight from a clock gate or the
 # port, gets one buffer.
-set untreed 0
+set leaf_buffers {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -233,10 +236,32 @@ foreach net [$block getNets] {
     continue
   }
   puts "clock net [$net getName] with $sinks sinks has no tree: buffered"
-  insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -buffer_name clock_leaf
-  incr untreed
+  lappend leaf_buffers [insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -buffer_name clock_leaf]
 }
-puts "clock nets buffered after the tree: $untreed"
+puts "clock nets buffered after the tree: [llength $leaf_buffers]"
+
+# Each such buffer takes the smallest tree buffer that keeps the slew at its
+# registers within the tree's limit. A BUFx4 on 33 registers gave 110 ps at SS.
+proc worst_load_slew {buffer} {
+  set worst 0.0
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+foreach buffer $leaf_buffers {
+  foreach master $cts_buffers {
+    replace_cell $buffer $master
+    set slew [worst_load_slew $buffer]
+    if {$slew <= $cts_max_slew} {
+      break
+    }
+  }
+  puts [format "clock leaf %s: %s, %.1f ps at its registers" [get_full_name $buffer] $master $slew]
+}
 
 # TIMING REPAIR
 # The port budgets follow the tree from here on, so the SDC is read again

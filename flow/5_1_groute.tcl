@@ -15,7 +15,10 @@ set ::clock_tree_built 1
 set sdc_mode all
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+foreach {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set_extraction_rules_file $rc_rules
 set_dont_use $dont_use_cells
 
 # LAYERS

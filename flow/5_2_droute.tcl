@@ -16,7 +16,10 @@ set ::clock_tree_built 1
 set sdc_mode all
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+foreach {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set_extraction_rules_file $rc_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$clock_max_routing_layer
 

@@ -13,7 +13,10 @@ set ::clock_tree_built 1
 set sdc_mode func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+foreach {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set_extraction_rules_file $rc_rules
 
 # PARASITICS
 switch -glob -- $stage {
@@ -27,7 +30,6 @@ switch -glob -- $stage {
   }
   default {
     set parasitics extracted
-    set_extraction_rules_file $rc_rules
     extract_parasitics -for_timing
   }
 }

@@ -151,10 +151,15 @@ set scan_band_height 2.7                    ;# ten rows a band when ordering a c
 # never at either end of one.
 set scan_end_exclude {*stage1* *rst_sync* *rst_in_ring* *rst_in_core*}
 
+# PARASITICS
+# From the clock tree on, estimates follow the kit's extraction rules, which
+# sign-off extracts with. The platform's wire values read the clock trunks
+# up to 19 ps late at FF, against 3 ps with the rules, and hold repair then
+# counted on skew that the routed tree did not have. The kit's LEF prices no
+# via, so the cuts take sign-off's figures.
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}  ;# ohms a cut
+
 # CLOCK TREE
-# The platform prices clock wires at 51 ohm/um, but the trunks run on M5
-# (19 ohm/um), so the tree is estimated on M5.
-set clock_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 30                         ;# ps; port registers must lie within 30 ps of their mean
@@ -186,6 +191,13 @@ set filler_masters {}
 foreach vt $vt_flavors {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ECO
+# Hold is repaired to 10 ps, so that about 6 ps remain when the chip times
+# its two copies flat, which on ASAP7 has read hold 4 to 6 ps worse than a
+# block alone.
+set eco_setup_margin 20                     ;# ps
+set eco_hold_margin 10                      ;# ps
 
 # LEAKAGE RECOVERY
 # The ECO swaps SLVT cells to LVT only where the paths keep 36 ps of setup
