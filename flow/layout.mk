@@ -65,20 +65,38 @@ $(LAYOUT_DIR)/6_final.odb: $(call stage_inputs,6_final,$(LAYOUT_DIR)/5_2_droute.
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 
+# ECO
+# Repairs on the extracted design what the estimates left. The leakage
+# recovery script is an input once it exists.
+FINAL_STAGE = 7_eco
+
+$(LAYOUT_DIR)/7_eco.odb: $(call stage_inputs,7_eco,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_SDC) $(wildcard flow/leakage_recovery.tcl))
+	$(call run_layout_stage,7_eco,7_eco)
+
+$(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.v: $(LAYOUT_DIR)/7_eco.odb
+
 # The fakeram macros have no layout in the kit and stay empty cells.
 CELL_GDS = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYER_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-$(LAYOUT_DIR)/6_final.gds: $(call content,$(LAYOUT_DIR)/6_final.def scripts/merge_gds.py $(LAYOUT_SETTINGS))
+# $(1): stage, $(2): log name
+define merge_gds
 	$(PYTHON_EXE) scripts/merge_gds.py --settings $(LAYOUT_SETTINGS) --tech $(LAYER_TECH) \
-	  $(addprefix --gds ,$(CELL_GDS)) --def $(LAYOUT_DIR)/6_final.def --output $@ \
-	  > $(LAYOUT_LOGS)/6_gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_gds.log; rm -f $@; exit 1; }
-	@tail -3 $(LAYOUT_LOGS)/6_gds.log
+	  $(addprefix --gds ,$(CELL_GDS)) --def $(LAYOUT_DIR)/$(1).def --output $@ \
+	  > $(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -20 $(LAYOUT_LOGS)/$(2).log; rm -f $@; exit 1; }
+	@tail -3 $(LAYOUT_LOGS)/$(2).log
+endef
+
+$(LAYOUT_DIR)/6_final.gds: $(call content,$(LAYOUT_DIR)/6_final.def scripts/merge_gds.py $(LAYOUT_SETTINGS))
+	$(call merge_gds,6_final,6_gds)
+
+$(LAYOUT_DIR)/7_eco.gds: $(call content,$(LAYOUT_DIR)/7_eco.def scripts/merge_gds.py $(LAYOUT_SETTINGS))
+	$(call merge_gds,7_eco,7_gds)
 
 # REPORTS
 # Each stage is timed in the functional mode, in a fresh session for each
 # corner: setup at SS, hold at FF.
-LAYOUT_STAGES = 4_1_cts 5_1_groute 5_2_droute 6_final
+LAYOUT_STAGES = 4_1_cts 5_1_groute 5_2_droute 6_final 7_eco
 
 $(LAYOUT_REPORTS)/%.txt: $(call content,flow/report.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/%.odb)
 	@mkdir -p $(LAYOUT_REPORTS)
@@ -104,15 +122,16 @@ $(LAYOUT_DIR)/%.png: $(call content,scripts/layout_image.tcl $(LAYOUT_DIR)/%.def
 	  $(DRAW) scripts/layout_image.tcl > $(LAYOUT_LOGS)/image_$*.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/image_$*.log; exit 1; }
 
-.PHONY: floorplan place cts groute droute final gds floorplan-check layout-image route-image layout-reports
+.PHONY: floorplan place cts groute droute final eco gds floorplan-check layout-image route-image layout-reports
 floorplan: $(LAYOUT_DIR)/2_3_pdn.odb
 place: $(LAYOUT_DIR)/3_3_detail_place.odb
 cts: $(LAYOUT_DIR)/4_1_cts.odb
 groute: $(LAYOUT_DIR)/5_1_groute.odb
 droute: $(LAYOUT_DIR)/5_2_droute.odb
 final: $(LAYOUT_DIR)/6_final.odb
-gds: $(LAYOUT_DIR)/6_final.gds
+eco: $(LAYOUT_DIR)/7_eco.odb
+gds: $(LAYOUT_DIR)/$(FINAL_STAGE).gds
 floorplan-check: $(LAYOUT_DIR)/floorplan_check.txt
 layout-image: $(LAYOUT_DIR)/3_3_detail_place.png
-route-image: $(LAYOUT_DIR)/6_final.png
+route-image: $(LAYOUT_DIR)/$(FINAL_STAGE).png
 layout-reports: $(addprefix $(LAYOUT_REPORTS)/,$(addsuffix .txt,$(LAYOUT_STAGES)))

@@ -203,7 +203,6 @@ set eco_hold_margin 10                      ;# ps
 # The ECO swaps SLVT cells to LVT only where the paths keep 36 ps of setup
 # slack, so that its later hold repair still has room for one buffer on such
 # a path. A BUFx2 hold buffer costs 26 ps at SS (median of the 4,309 in the
-# routed build of commit f2c0a3f), and the repair keeps its setup_margin of
-# 10 ps on top.
+# routed build of commit f2c0a3f), and 10 ps are kept on top of it.
 set leakage_setup_margin 36                 ;# ps, worst of both corners
 set leakage_hold_floor $hold_margin         ;# ps; a swap below it must lose no hold slack

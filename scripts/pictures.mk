@@ -10,13 +10,13 @@ PICTURE_SCRIPTS  = scripts/picture.py
 PAINT            = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 
 # The final layout is drawn once it exists, else the placed one.
-PLACEMENT_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/6_final.def),6_final,3_3_detail_place)
+PLACEMENT_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/$(FINAL_STAGE).def),$(FINAL_STAGE),3_3_detail_place)
 
 .PHONY: pictures placement-image congestion-image
 pictures: placement-image congestion-image route-image
 
 # The layout pictures' own rule follows its Tcl script only.
-$(LAYOUT_DIR)/3_3_detail_place.png $(LAYOUT_DIR)/6_final.png: scripts/frame_image.py $(PICTURE_SCRIPTS)
+$(LAYOUT_DIR)/3_3_detail_place.png $(LAYOUT_DIR)/$(FINAL_STAGE).png: scripts/frame_image.py $(PICTURE_SCRIPTS)
 
 # PLACEMENT
 $(PICTURES_DIR)/placement_%.png: $(call content,$(LAYOUT_DIR)/%.def) scripts/placement_image.py $(PICTURE_SCRIPTS)

@@ -6,7 +6,7 @@
 SCRIPTS_OUT ?= build/scripts
 
 # The final layout is taken once it exists, else the placed one.
-CHECK_STAGE   ?= $(if $(wildcard $(LAYOUT_DIR)/6_final.def),6_final,3_3_detail_place)
+CHECK_STAGE   ?= $(if $(wildcard $(LAYOUT_DIR)/$(FINAL_STAGE).def),$(FINAL_STAGE),3_3_detail_place)
 CHECK_DEF     ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
 CHECK_SPEF    ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE).spef)
@@ -90,7 +90,7 @@ $(WORKLOAD_DIR)/activity.log: $(WORKLOAD_DIR)/windows.txt $(CHECK_DEF) scripts/a
 # window's power is also broken down by kind, clock network, unit and
 # threshold voltage in $(POWER_DIR)/breakdown.txt.
 POWER_DIR        = $(SCRIPTS_OUT)/power
-POWER_PARASITICS ?= $(if $(CHECK_SPEF),spef,$(if $(filter 6_final,$(CHECK_STAGE)),extract,estimate))
+POWER_PARASITICS ?= $(if $(CHECK_SPEF),spef,$(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),extract,estimate))
 
 power: $(WORKLOAD_DIR)/activity.log $(CHECK_DEF) $(CHECK_SPEF) scripts/power.tcl constraints/kazoo_dbl_func.sdc
 	@mkdir -p $(POWER_DIR)

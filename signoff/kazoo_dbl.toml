@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/kazoo_dbl/1_synth.v"
-def = "build/kazoo_dbl/6_final.def"
-gds = "build/kazoo_dbl/6_final.gds"
+def = "build/kazoo_dbl/7_eco.def"
+gds = "build/kazoo_dbl/7_eco.gds"
 
 # MODES
 [[mode]]
@@ -203,3 +203,4 @@ sources.VSS = [
   ["M9", 176.25, 118], ["M9", 176.25, 121.5], ["M9", 176.25, 125], ["M9", 176.25, 128.5], ["M9", 176.25, 132],
   ["M9", 181.25, 118], ["M9", 181.25, 121.5], ["M9", 181.25, 125], ["M9", 181.25, 128.5], ["M9", 181.25, 132],
 ]
+
