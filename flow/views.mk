@@ -2,7 +2,6 @@
 # What chip integration takes for each copy of the block, built from the
 # final routed database into $(VIEWS_DIR), and each view read back once.
 
-
 VIEWS_DIR     = $(LAYOUT_DIR)/views
 VIEWS_CHECKS  = $(VIEWS_DIR)/checks
 VIEWS_LOGS    = $(VIEWS_DIR)/logs

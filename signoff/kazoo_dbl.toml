@@ -204,3 +204,66 @@ sources.VSS = [
   ["M9", 181.25, 118], ["M9", 181.25, 121.5], ["M9", 181.25, 125], ["M9", 181.25, 128.5], ["M9", 181.25, 132],
 ]
 
+# FAULTS
+# One fault for each of the project's own checks. The scripts find the built
+# files through the Makefile's variables, so they follow CHECK_STAGE. Past
+# 3 GB a copy holds only the large built files named in needs. Make needs
+# every stage database, or it would run the layout again over the damaged
+# file, and the cell models, or it would run the workload simulations again
+# on the clean copy.
+[[fault]]
+name = "scan_chain_skips_a_flop"
+build = "python3 tests/faults/skip_scan_flop.py"
+command = "make scan-shift-sim"
+says = "FAIL chain 3"
+needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.v"]
+
+# An unreset register that loads a known value on its first clock edge is
+# not seen, because that edge comes before the reset synchronizer's last
+# stage is known and an unknown 'if (!rst_n)' takes the else branch. The
+# ring node's output valid register, tried that way, was caught only by the
+# testbench's resets run.
+[[fault]]
+name = "output_valid_unreset"
+patch = "tests/faults/unreset_head_valid.patch"
+command = "make xprop-sim"
+says = "FAIL m_axis_tvalid"
+
+# The gate of the multiply array's first stage clocks 480 flops that carry
+# data beside a valid bit, so holding it open leaves the function and the
+# workload's windows unchanged. Opening it alone takes the idle ratio over
+# its limit. The DEF keeps the enable net, since the power check takes its
+# activity from the netlist run.
+[[fault]]
+name = "clock_gate_held_open"
+build = "python3 tests/faults/hold_gate_open.py"
+command = "make power"
+says = "FAIL idle ratio"
+needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.v", "build/kazoo_dbl/*.def", "build/scripts/cells/*.v",
+         "build/scripts/workload/*.vcd"]
+
+# One line-buffer macro's enable is ORed with the pixel-issue strobe, so it
+# reads on every pixel cycle of a frame, which its read registers ignore, and
+# its duty at full rate passes the limit. An enable held high at idle is not
+# used: the testbench fails any run in which an SRAM is enabled while the
+# design is idle, so no such fault reaches the duty check's idle item.
+[[fault]]
+name = "sram_enable_on_pixel_strobe"
+build = "python3 tests/faults/sram_enable_on_strobe.py"
+command = "make sram-duty"
+says = "FAIL u_line_buffer.g_bank[0].g_slice[0].u_ram.u_macro"
+needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.v", "build/kazoo_dbl/*.def", "build/scripts/cells/*.v"]
+
+[[fault]]
+name = "slvt_share_over_limit"
+build = "python3 tests/faults/swap_to_slvt.py"
+command = "make design-targets"
+says = "FAIL SLVT share"
+needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.v", "build/kazoo_dbl/*.def"]
+
+[[fault]]
+name = "cell_in_keepout"
+build = "python3 tests/faults/cell_in_keepout.py"
+command = "make floorplan-check"
+says = "FAIL keep-out cells"
+needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.def"]
