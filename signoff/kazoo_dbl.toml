@@ -81,6 +81,16 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal those that make views builds.
+[[rebuilt]]
+committed = "views/kazoo_dbl.lef"
+built = "build/kazoo_dbl/views/kazoo_dbl.lef"
+
+[[rebuilt]]
+committed = "views/kazoo_dbl_*.lib"
+built = "build/kazoo_dbl/views/kazoo_dbl_*.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
