@@ -57,7 +57,7 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_detail_place.v
 
 $(PLACED_NETLIST): $(PLACED_DEF)
 
-all: synth $(LAYOUT_GOAL)
+all: synth $(LAYOUT_GOAL) views
 
 # EQUIVALENCE
 # The synthesized netlist by default; EQ_NETLIST names another.
