@@ -949,6 +949,29 @@ def case_resets():
     case.wait_out(info["last_out"])
     case.clear_status(errors)
     case.read_status(model.STATUS_CONFIGURED, model.STATUS_CONFIGURED | model.STATUS_COMMIT_PENDING)
+
+    # 17. An error raised while the core still waits for its two probe answers after its own
+    # reset must be kept through a ring reset and arrive after it, without LOST. The core clock
+    # stops while the core's probe is up (40 to 54 cycles after a core reset), and a second
+    # core reset is caught when it starts. The ring still answers the probe that this reset
+    # dropped, so the first fresh answer comes after the committed set. A one-pixel line then
+    # raises ERR_SHORT_LINE, and the ring reset follows before the second answer (0 to 25
+    # cycles after the pixel).
+    case.step()
+    info = case.frame(content(), gate=True, short=(0, 1))
+    case.reset(False, 4, phase=100)
+    case.core_wait(46)
+    case.op(OP_CLOCK_STOP)
+    case.ring_idle(4)
+    case.reset(False, 2, phase=128, timed=True)
+    case.ring_idle(8)
+    case.op(OP_CLOCK_START)
+    case.release()
+    case.wait_in(info["first_beat"])
+    case.core_wait(10)
+    case.reset(True, 3, phase=100)
+    case.wait_out(info["last_out"])
+    case.read_status(model.ERR_SHORT_LINE, errors | lost)
     case.step()
     case.end()
     return case
