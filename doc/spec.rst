@@ -930,7 +930,10 @@ model and is selected by ``+test=NAME``.
        frame must read the new word. Pixels are offered through two of the
        core resets, from the first cycle after them. Every reset edge falls
        between clock edges, and any handshake or ring byte while a domain is
-       in reset fails the run. The bound from the rise of ``core_rst_n`` to
+       in reset fails the run. An error flag raised while the core still
+       waits for its two probe answers after a core reset, which is caught
+       when a stopped ``core_clk`` starts again with the core's probe up,
+       must reach the ring after a following ring reset, without ``LOST``. The bound from the rise of ``core_rst_n`` to
        the rise of ``s_axis_tready`` (Kazoo-DBL interface, section Resets)
        is asserted on 7 resets
    * - ``wide``
@@ -975,7 +978,7 @@ from its ``TUSER`` pixel until its last output has been handed over, and no
 time (128 and 2,816 ``core_clk`` cycles). The SRAM models raise an error on
 any enable in that state, and each run fails if it saw no idle cycle.
 
-Three mutants of the sign-off's draw over all modules survive (27 of 30
+Two mutants of the sign-off's draw over all modules survive (28 of 30
 caught, and 18 of 20 in control logic). We read the RTL for each and found
 no input that makes it visible at a port:
 
@@ -999,9 +1002,18 @@ no input that makes it visible at a port:
   rows of the frame that the reset cut, and the new frame writes rows 1 to 3
   into them before any output reads them. The write and ``s_axis_tready``
   keep their timing.
-* ``kdb_cdc``, bit 1 of the decremented probe count stuck at 0. The count is
-  decremented only from 2 or 1, where that bit is 0 anyway, so the mutant
-  differs only in states that no input reaches.
+
+Neither could be proved equal by equivalence (``make mutant-proofs``). Each
+unit alone differs from its RTL with the unit's inputs free, and a proof of
+the whole block was undecided within 600 s. The two survivors of the draw in
+control logic (``u_noise_ctrl.first`` with its reset held off, and
+``u_line_timing.write_own`` set on every last group of a frame) have not
+been analysed and are listed as open.
+
+A third survivor, a mutant that clears the ring probe count while the ring
+is up and no answer counts, let the core send status one cycle after its
+reset instead of after two probe answers. ``test=resets`` now catches it
+(see the ``resets`` row above).
 
 These cases stay open:
 
