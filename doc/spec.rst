@@ -621,15 +621,21 @@ grid's worst case of 15.6% would give 0.94 mW.
 
 The sign-off IR check passed on the routed design of commit 0bd0ce1 with the
 supply fed over the M9 pins. The bump feed points described above were added
-to the check afterwards, and the run with them is recorded in runs/.
+to the check afterwards, and the run with them is recorded in runs/. On the
+final build (run 005) the check read 1.48% on VDD and 2.06% on VSS at the
+workload's power, which is 1.85% and 2.58% at 1.25 times full load. The map
+of that run is ``runs/005_ir_map.png``.
 
 Clock tree
 ----------
 
 ``core_clk`` enters on the north edge and drives one tree. The clock gates are
-placed high in the tree, one per pipeline stage group and one per SRAM bank,
-with enables registered a cycle ahead so that the gate's enable path is never
-the critical one. The interpolator's accumulator gates are the exception.
+meant to sit high in the tree, one per pipeline stage group and one per SRAM
+bank, with enables registered a cycle ahead so that the gate's enable path is
+never the critical one. The tree builder places them below a trunk of
+buffers, which runs at idle. In the final build that trunk is 37 buffers
+(0.37 mW at idle, run 005), and in run 004's build 18 trunk buffers fed only
+gates (section Power). The interpolator's accumulator gates are the exception.
 Their enable comes from ``issue_valid`` through a few gates, because the
 issue is not known a cycle earlier, so that enable path must meet the gate's
 setup within the issue cycle. The SRAM clock pins hang on the same branches
@@ -843,6 +849,79 @@ commit df8f97b. The idle figure is only 0.9% inside its limit.
 No line-buffer macro may be enabled on more than half the cycles at full
 rate. SRAM enable duty is counted by the SRAM duty check from the same
 windows as the power (section Memories).
+
+Final build
+~~~~~~~~~~~
+
+The final build adds the leakage recovery of the ECO stage, which swaps SLVT
+cells to their LVT twins wherever the path keeps 36 ps of setup, and the
+ECO's hold buffers. Its power check (run 005, SS, extracted parasitics) gave:
+
+.. list-table:: Standard-cell power of the final build, run 005
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - Full load
+     - Idle
+     - Partial load
+     - Share of idle
+   * - Sequential
+     - 5.220 mW
+     - 0.660 mW
+     - 2.006 mW
+     - 31%
+   * - Combinational
+     - 9.615 mW
+     - 0.614 mW
+     - 2.838 mW
+     - 29%
+   * - Clock network
+     - 2.088 mW
+     - 0.864 mW
+     - 1.242 mW
+     - 40%
+   * - Standard cells
+     - 16.923 mW
+     - 2.138 mW (12.6%)
+     - 6.085 mW (36.0%)
+     - 100%
+   * - Of which leakage
+     - 0.667 mW
+     - 0.899 mW
+     - 0.681 mW
+     - 42%
+
+By unit, the clock tree (0.79 mW), the interpolator (0.30 mW) and the
+multiply array (0.18 mW) lead at idle, and the multiply array (5.20 mW),
+the interpolator (2.74 mW) and the noise stage (2.42 mW) at full load. The
+check writes the whole table by kind, clock-tree part, unit and threshold
+flavor to its reports.
+
+SRAM power is not part of the ratios. Taken as 2.0 mW for each 256x64 and
+3.0 mW for each 256x128 when enabled every cycle, scaled by the measured
+enable duty, it is an estimate, since the SRAM views are typical only:
+
+.. list-table:: SRAM enable duty and power estimate, run 005
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macros
+     - Full load
+     - Idle
+     - Partial load
+   * - Each line-buffer macro (12)
+     - 12.49 to 12.51%
+     - 0%
+     - 3.18 to 3.19%
+   * - Each grid macro (2)
+     - 14.06%
+     - 0%
+     - 3.51%
+   * - SRAM power, estimate
+     - 3.84 mW
+     - 0 mW
+     - 0.98 mW
 
 Test
 ----
