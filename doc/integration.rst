@@ -35,7 +35,38 @@ Resets). In scan shift both ports carry the tester's clock at up to
 100 MHz.
 
 Boundary timing is counted from the mean clock arrival at the block's port
-registers.
+registers. That arrival is the reference to balance against at the top. The
+clock insertion delays of run 005, from the clock port to the registers, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Corner
+     - Mean register arrival, the budgets' reference
+     - Earliest to latest register
+   * - ``core_clk``
+     - SS
+     - 217.6 ps
+     - 200.6 to 275.7 ps
+   * - ``core_clk``
+     - FF
+     - 127.7 ps
+     - 117.0 to 157.7 ps
+   * - ``ring_clk``
+     - SS
+     - 165.5 ps
+     - 150.3 to 195.6 ps
+   * - ``ring_clk``
+     - FF
+     - 98.7 ps
+     - 88.5 to 115.1 ps
+
+The block's hold slack at FF is +8.5 ps in every mode (run 005). Flat
+timing of two copies has read hold 4 to 6 ps worse inside a block than the
+block alone, so the chip should keep its own clock skew between the two
+copies' ports within that margin.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +136,13 @@ Other nodes of the ring in front of them add to both numbers. Each copy adds
 one ``ring_clk`` cycle to the ring's latency, and a frame comes back to the
 master with HOP reduced by the number of nodes on the ring.
 
+The two copies are joined by wiring ``ring_out_data`` and ``ring_out_valid``
+of the first copy straight to ``ring_in_data`` and ``ring_in_valid`` of the
+second. Both copies take the same ``ring_clk`` and ``ring_rst_n``. The ring
+ports of each copy have 2.25 ns each way, so a direct join between abutting
+copies needs no retiming, while a longer run across the chip should get a
+register stage of the ring's own.
+
 Chroma delay
 ------------
 
@@ -144,23 +182,71 @@ Floorplan
 ---------
 
 The block is a 3:2 landscape rectangle of 234.90 x 156.60 um, fixed at RTL
-freeze (Kazoo-DBL specification, section Floorplan). Stream input pins are on
-the west edge and output pins on the east edge, both between y 44.16 and
-112.44 um. Clocks, resets, ring and test pins
-are on the north edge. Signals use M1 to M7, and M8 and M9 carry the block's
-power mesh.
+freeze (Kazoo-DBL specification, section Floorplan). Signals use M1 to M7,
+and M8 and M9 carry the block's power mesh. The pins lie as follows, with
+positions measured from the block's south-west corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``s_axis_tdata[15:0]``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+     - West
+     - M4
+     - y 44.17 to 79.12 um
+   * - ``m_axis_tdata[15:0]``, ``m_axis_tuser``, ``m_axis_tlast``,
+       ``m_axis_tvalid``, ``m_axis_tready``
+     - East
+     - M4
+     - y 78.64 to 112.43 um
+   * - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_*``, ``ring_out_*``, ``scan_en``, ``test_mode``
+     - North
+     - M5
+     - x 139.40 to 141.71 um
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - North
+     - M5
+     - x 32.08 to 223.79 um, each beside the start or end of its chain
+
+The exact pin shapes are in the LEF abstract (section Views).
 
 The 24 x 24 um site for the thermal sensor and process monitor is centred 35%
 of the width in from the west edge and 40% of the height up from the south.
-It holds no block cells and no block wiring on M1 to M4. Block signals on M5
-to M7 and the power mesh pass over it. The block reserves no tracks for the
-sensor's own connections, which are to be agreed with the chip team.
+Widened to whole rows and sites, it runs from (70.20, 50.49) to (94.23, 74.79)
+um. The chip may place there one cell of that size or less, with its own
+wiring on M1 to M4. The block holds no cells, no rails and no wiring on M1
+to M4 inside it, and its rails end 0.54 um short of its sides, so the cell
+needs no spacing of its own from the block beyond the kit's rules.
+
+The block routes over the site on M5 to M7 (the window-to-multiplier buses
+among them) and runs its power straps there: VDD and VSS on M5 every 5.4 um
+and on M6 every 5.4 um, and the M7, M8 and M9 mesh. The LEF abstract
+therefore obstructs M5 to M7 over the site. The block reserves no tracks
+and gives no pins for the cell's supply or signals. The cell's supply can
+come from the M5 straps above it through V4, and its signals need tracks on
+M5 to M7 through the block. Both must be agreed with the chip team and
+need a new layout run of the block, which would then expose those straps
+and tracks in its abstract.
 
 Test
 ----
 
 * Scan has 8 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
-  ``core_clk`` and chain 7 on ``ring_clk``.
+  ``core_clk``, with 1,148 or 1,149 flops, and chain 7 is on ``ring_clk`` with
+  595 flops (run 005). ASAP7's scan flop has only an inverted
+  output, so a chain may invert between its ends. The flop order is written
+  by the layout flow with each build.
+* The two copies' chains can run side by side (16 tester channels) or be
+  joined, ``scan_out[i]`` of one copy to ``scan_in[i]`` of the other. No
+  chain ends on a lockup latch, so a joined chain needs one at the join
+  whenever the two copies' clocks can differ in shift, which is always the
+  case for chains 0 to 6 when each pipe has its own ``core_clk``.
 * ``test_mode`` is 1 throughout the scan test. ``scan_en`` is 1 to shift and 0
   to capture. In functional use both are tied to 0.
 * With ``test_mode`` at 1 the reset ports act on their domains directly, and
@@ -179,12 +265,77 @@ Power and IR
 ------------
 
 The block's static drop is at most 2.4% a rail at the workload's power, which
-is 3% at 1.25 times full-load power. Static drop adds along the supply path,
-so the chip's drop from its supply to the block's bumps comes on top, and the
-chip budgets its own share against the total.
+is 3% at 1.25 times full-load power. Run 005 measured 1.48% on VDD and
+2.06% on VSS at the workload's power, and 1.85% and
+2.58% at 1.25 times full load. Static drop adds along the supply
+path, so the chip's drop from its supply to the block's bumps comes on top,
+and the chip budgets its own share against the total.
 
 The block's analysis assumes bumps on a 50 um grid with its origin 25 um in
 from the block's south-west corner, VDD and VSS in a checkerboard with VDD at
-(25, 25), and a 16 um square pad on each bump. The chip's bump map over the
-block must keep that alignment, or the block's IR analysis is run again with
-the real bump positions.
+(25, 25), and a 16 um square pad on each bump. Only bumps whose pad lies
+wholly over the block count, which leaves 8 VDD and 7 VSS bumps. The M9
+straps run north to south, VDD every 5 um from x = 3.75 um and VSS every
+5 um from x = 1.25 um, 1.4 um wide, so each pad covers three straps of its
+net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Net
+     - Bumps (x, y in um)
+     - M9 straps fed (x in um)
+   * - VDD
+     - (25, 25), (125, 25), (225, 25), (75, 75), (175, 75), (25, 125),
+       (125, 125), (225, 125)
+     - The bump's x less 6.25, less 1.25 and plus 3.75
+   * - VSS
+     - (75, 25), (175, 25), (25, 75), (125, 75), (225, 75), (75, 125),
+       (175, 125)
+     - The bump's x less 3.75, plus 1.25 and plus 6.25
+
+The chip's bump map over the block must keep that alignment, or the block's
+IR analysis is run again with the real bump positions.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final routed database into
+``build/kazoo_dbl/views``, and reads each one back. The LEF abstract and the
+two Liberty models are also kept in the repository under ``views/`` (run
+005), and the sign-off holds them equal to the ones just built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Use
+   * - ``kazoo_dbl.gds``
+     - The merged layout that the sign-off read, for the chip's GDS
+   * - ``kazoo_dbl.lef``
+     - Placement and routing at the top: outline, signal pins, obstruction on
+       M1 to M7 but M1 to M4 over the keep-out, and the M8 and M9 straps as
+       VDD and VSS pins
+   * - ``kazoo_dbl_SS.lib``, ``kazoo_dbl_FF.lib``
+     - Timing at the top, one corner a file. Each was written in a session
+       with that corner alone and without a driver on the clock ports. The
+       models carry the block's derates in their setup and hold checks but
+       not in clock-to-output or clock insertion, so the chip applies its
+       5% cell derates to the block instance as to its own cells.
+   * - ``kazoo_dbl.v``, ``kazoo_dbl.pg.v``
+     - The final netlist without fill, without and with supply pins, for
+       flat timing, equivalence and gate-level simulation
+   * - ``kazoo_dbl_SS.spef``, ``kazoo_dbl_FF.spef``
+     - Parasitics from the sign-off's extraction, for flat timing of the two
+       copies
+   * - ``kazoo_dbl_func.sdc``, ``kazoo_dbl_shift.sdc``, ``kazoo_dbl_bist.sdc``
+     - The block's constraints for each mode, standing alone. Port budgets
+       are written against the measured reference arrival, so each file must
+       be read with ``sdc_corner`` set to ``SS`` or ``FF``
+
+The models agree with the block's own timing within 2.6 ps on input setup
+and hold, clock-to-output and clock insertion (run 005, ``compare.txt`` in
+the views folder). They leave out the clock-crossing limits that the SDC
+sets with ``-to``, so the crossings are judged in flat timing only.
