@@ -7,16 +7,16 @@ kazoo_dbl,bench_idle_start_ns,21836
 kazoo_dbl,bench_partial_end_ns,46657
 kazoo_dbl,bench_partial_start_ns,25268
 kazoo_dbl,bench_pixels_per_kcycle,1000
-kazoo_dbl,cell_area_um2,7577.93
+kazoo_dbl,cell_area_um2,7527.7
 kazoo_dbl,core_area_um2,35441.6
 kazoo_dbl,die_area_um2,36785.3
 kazoo_dbl,excepted_endpoints,3964
 kazoo_dbl,exceptions,9
-kazoo_dbl,hold_slack_ns,0.002552
+kazoo_dbl,hold_slack_ns,0.008458
 kazoo_dbl,max_delays_ns,10.909
 kazoo_dbl,period_ns,0.909
-kazoo_dbl,power_mw,65.0357
-kazoo_dbl,setup_slack_ns,0.030742
+kazoo_dbl,power_mw,64.2823
+kazoo_dbl,setup_slack_ns,0.038497
 kazoo_dbl,synth_cells,41693
 kazoo_dbl,timed_endpoints,55628
-kazoo_dbl,wire_length_um,396233
+kazoo_dbl,wire_length_um,395880
