@@ -267,7 +267,7 @@ Power and IR
 The block's static drop is at most 2.4% a rail at the workload's power, which
 is 3% at 1.25 times full-load power. Run 005 measured 1.48% on VDD and
 2.06% on VSS at the workload's power, and 1.85% and
-2.58% at 1.25 times full load. Static drop adds along the supply
+2.57% at 1.25 times full load. Static drop adds along the supply
 path, so the chip's drop from its supply to the block's bumps comes on top,
 and the chip budgets its own share against the total.
 

@@ -623,7 +623,7 @@ The sign-off IR check passed on the routed design of commit 0bd0ce1 with the
 supply fed over the M9 pins. The bump feed points described above were added
 to the check afterwards, and the run with them is recorded in runs/. On the
 final build (run 005) the check read 1.48% on VDD and 2.06% on VSS at the
-workload's power, which is 1.85% and 2.58% at 1.25 times full load. The map
+workload's power, which is 1.85% and 2.57% at 1.25 times full load. The map
 of that run is ``runs/005_ir_map.png``.
 
 Clock tree
