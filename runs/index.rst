@@ -67,3 +67,23 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,578
      - 004_frozen_signoff.rst
+   * - 005
+     - e1342de
+     - Whole sign-off with ECO stage (SIGNOFF PASS)
+     - +38.5 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 3 tracks at global route, 0 after detailed route
+     - 0
+     - 7,528
+     - 005_eco_signoff.rst
+   * - 006
+     - 6be3de2
+     - Release 1.0: whole sign-off and --release (SIGNOFF PASS), views
+     - +38.5 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 3 tracks at global route, 0 after detailed route
+     - 0
+     - 7,528
+     - 006_release.rst
