@@ -1,10 +1,11 @@
 set out_dir [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build/kazoo_dbl"}]
+set design_file [expr {[llength $argv] > 1 ? [lindex $argv 1] : "design.json"}]
 set report_dir $out_dir/syn
 file mkdir $report_dir
 set_thread_count 4
 
 # SOURCES
-set design_text [read [set design_json [open design.json]]]
+set design_text [read [set design_json [open $design_file]]]
 close $design_json
 if {![regexp {"top"\s*:\s*"([^"]+)"} $design_text -> top]} {
   error "design.json names no top"

@@ -15,17 +15,19 @@ SLOW_LIBS = $(foreach flavor,LVT SLVT,\
 SRAM_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
 # SYNTHESIS
-# $(1): output folder. The script reads design.json and the SDC from the root.
+# $(1): output folder, $(2): design description if not design.json. The
+# script reads the SDC from the root.
 define synth_recipe
 	@mkdir -p $(1)/logs
-	$(SYNTH) tools/synth.tcl $(1) > $(1)/logs/1_synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(1) $(2) > $(1)/logs/1_synth.log 2>&1 \
 	  || { tail -40 $(1)/logs/1_synth.log; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(1)/logs/1_synth.log
 	@cat $(1)/syn/cells.rpt $(1)/syn/timing.rpt
 endef
 
 # EQUIVALENCE
-# $(1): netlist, $(2): work folder, $(3): stages of the synthesis run.
+# $(1): netlist, $(2): work folder, $(3): stages of the synthesis run,
+# $(4): RTL files if not those of design.json.
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. Stitched chains
 # drive scan_out, which the RTL ties low: the port is taken off both sides,
@@ -40,7 +42,7 @@ define equiv_recipe
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@echo "equivalence: $(1) against the RTL in $(2)"
 	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(SRAM_LIBS)) --remove-port scan_out \
-	  --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
+	  --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(or $(4),$(RTL_FILES)) > $(2)/ref.log 2>&1 \
 	  || { tail -20 $(2)/ref.log; exit 1; }
 	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); head, cut, body = text.partition(');'); \
 	  head = re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', head, count=1); \
