@@ -2,6 +2,8 @@
 # What chip integration takes for each copy of the block, built from the
 # final routed database into $(VIEWS_DIR), and each view read back once.
 
+.PHONY: views-build
+
 VIEWS_DIR     = $(LAYOUT_DIR)/views
 VIEWS_CHECKS  = $(VIEWS_DIR)/checks
 VIEWS_LOGS    = $(VIEWS_DIR)/logs
@@ -116,5 +118,5 @@ $(VIEWS_CHECKS)/compare.ok: $(foreach side,block model,$(foreach corner,$(VIEWS_
 	  --output $(VIEWS_DIR)/compare.txt > $(VIEWS_CHECKS)/compare.log; status=$$?; cat $(VIEWS_CHECKS)/compare.log; \
 	  test $$status -eq 0 && touch $@
 
-views: $(VIEWS) $(VIEWS_READS) $(VIEWS_CHECKS)/compare.ok
+views-build: $(VIEWS) $(VIEWS_READS) $(VIEWS_CHECKS)/compare.ok
 	@cat $(VIEWS_DIR)/compare.txt

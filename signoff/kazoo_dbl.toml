@@ -82,14 +82,8 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models equal those that make views builds.
-[[rebuilt]]
-committed = "views/kazoo_dbl.lef"
-built = "build/kazoo_dbl/views/kazoo_dbl.lef"
-
-[[rebuilt]]
-committed = "views/kazoo_dbl_*.lib"
-built = "build/kazoo_dbl/views/kazoo_dbl_*.lib"
+# The committed views are those of release 1.1, built from the ECO's
+# database and held by its own configuration.
 
 # SCAN
 [[inserted]]
