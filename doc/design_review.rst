@@ -3,8 +3,11 @@ Kazoo-DBL design review
 
 The plan was reviewed before design work by reviewers who had taken no part
 in it and had only the requirements and the plan (DR-01 to DR-15). A second
-review of the fixed plan found five more cases (R2-1 to R2-5). Every finding
-is a failing case worked through the plan. The fixes are part of the Kazoo-DBL
+review of the fixed plan found five more cases (R2-1 to R2-5). After release
+1.0, the reset crossings of its RTL and the reset fence of release 1.1 were
+worked edge by edge against the RTL, with both resets and a stopped and
+restarted ``core_clk`` (R3-1 to R3-7). Every finding is a failing case worked
+through the plan or the RTL. The fixes are part of the Kazoo-DBL
 specification and the Kazoo-DBL interface, and no limit was eased.
 
 Testbench runs are named by their ``+test=`` argument, and their results are
@@ -242,3 +245,151 @@ commit 0bd0ce1.
        the logic, so the handshake outputs change only at clock edges
      - ``test=resets``. The outputs are then timed like any other register
        output by the port budgets
+   * - R3-1
+     - ``core_clk`` stops while a grid write request is in either stage of the
+       core's synchronizer, or at its output with the receiver armed, and a
+       ring reset follows. In release 1.0 the reset clears ``GRID_PENDING``,
+       so a ``GRID_WRITE`` to another address is answered ``OK`` and its data
+       bytes shift into the staged word. When ``core_clk`` starts during those
+       bytes, the core takes the old request and writes the new frame's first
+       bytes and the rest of the old word to the old address. When it starts
+       after the RESP byte, the new word is written to the new address twice,
+       and when it starts before the first data byte, the old word is written
+       whole
+     - serious
+     - Reset fence (release 1.1). From a reset of either domain until the core
+       has answered the probes that follow it, ``COMMIT_PENDING`` and
+       ``GRID_PENDING`` read 1, so the ``GRID_WRITE`` is answered ``BUSY`` and
+       the staged word and its address hold. The core writes the old word
+       whole to the old address whenever its clock starts
+     - Not yet covered by a testbench run. Steps 13 and 14 of ``test=resets``
+       stop ``core_clk`` before their ``GRID_WRITE``, so its request never
+       reaches the core's synchronizer. A new step must stop the clock a set
+       time after the RESP byte of a first write, send a second write of
+       another word to another address, start the clock during its data bytes
+       and check both addresses through the next frame. It must be seen to
+       fail on release 1.0 through ``a_grid_data_held_for_core`` and the frame
+   * - R3-2
+     - The sequence of R3-1 for ``COMMIT``. In release 1.0 the ring reset
+       clears ``COMMIT_PENDING`` and ``CONFIGURED``, and a ``COMMIT`` of a
+       second set is answered ``OK`` and replaces the committed copy in one
+       ``ring_clk`` edge while the core's synchronizer still holds the old
+       request. A core clock that starts after that edge takes the second set
+       under the old request. A zero-delay simulation shows the set whole, but
+       a clock that starts at that edge samples the copy while it changes, so
+       the staged set can be torn
+     - serious
+     - The reset fence of R3-1. The ``COMMIT`` is answered ``BUSY``, the core
+       takes the first set whole, and ``CONFIGURED`` stays 0 until a later
+       ``COMMIT`` is answered ``OK``
+     - Not yet covered. A step of ``test=resets`` built like the one for R3-1,
+       with two sets that differ in every field and a frame after the clock
+       starts that must use the first set. It must be seen to fail on release
+       1.0 through ``a_commit_data_held_for_core``
+   * - R3-3
+     - A core reset, alone or with a ring reset, with ``core_clk`` stopped
+       through the pulse and a grid request on its way as in R3-1. In release
+       1.0 the ring side drops the request and sets ``LOST``, and
+       ``GRID_PENDING`` falls, so a new ``GRID_WRITE`` is answered ``OK`` and
+       changes the staged word. The core's first edge after the clock starts
+       is not yet in reset, because the last stage of the reset synchronizer
+       has no asynchronous reset, so the core takes the old request and copies
+       the changing word. The reset at the next edge clears ``grid_wr_req``,
+       and the grid store gates its write with the reset, so nothing is
+       written and the new word is sent after the probe. A ``COMMIT`` is
+       answered ``BUSY`` here in release 1.0 too, because the resend of the
+       committed set holds ``COMMIT_PENDING``. With ``core_clk`` running, a
+       take at the edge at which the core's reset is asserted is dropped in
+       the same way, and no later take is possible
+     - minor
+     - The fence holds ``GRID_PENDING`` at 1 until the core has answered the
+       probe, so the new ``GRID_WRITE`` is answered ``BUSY``. The word taken
+       at the first edge is the old one and is still dropped by the reset, and
+       ``LOST`` is set as before
+     - Not yet covered. A step of ``test=resets`` with the clock stopped as in
+       R3-1 and a core reset in place of the ring reset.
+       ``a_grid_data_held_for_core`` fires on release 1.0 in this case,
+       although no word is written
+   * - R3-4
+     - With the fence, a reset of either domain refuses ``COMMIT`` and
+       ``GRID_WRITE`` for a while, also when no request was in flight, where
+       release 1.0 answered them ``OK`` and let them wait. At 200 MHz and 1.1
+       GHz the refusal covers a 6-byte frame that starts in the first cycle
+       after a ring reset, and not the frame after it (seen in a simulation
+       outside the testbench). After a core reset it ends on the probe answer
+       that also sends the committed set again, so the time to
+       ``s_axis_tready``, the resend and ``LOST`` are unchanged, and so is
+       ``BIST_START``. The fence stays up for as long as ``core_clk`` is
+       stopped or the core is held in reset. A ``COMMIT`` made while the core
+       is held in reset is no longer kept, so ``CONFIGURED`` stays 0 and
+       software commits after releasing the core. A ``CONTROL`` write with
+       both bits still acts on each bit alone, so during the fence it starts a
+       test and is answered ``BUSY``
+     - minor
+     - Accepted. The core may take an old request whenever its clock starts,
+       so the data must hold for as long as the clock is stopped, and in
+       release 1.0 such requests did not complete either. The interface
+       changes in these places: the ``STATUS`` reset value and the sentence
+       that every bit of ``STATUS`` is 0 after a ring reset, the rows of
+       ``COMMIT_PENDING`` and ``GRID_PENDING``, the meaning of ``BUSY``, the
+       requests that are kept until the probes are answered, the first access
+       after a ring reset, both columns of the table of requests that cross a
+       reset, the software rule after that table, and the configuration rule,
+       which holds only for a ``COMMIT`` answered ``OK``
+     - ``test=resets`` on release 1.1 fails at step 13, and a copy of the
+       testbench that goes on after a miss also misses at steps 16 and 17. In
+       each, ``STATUS`` reads ``COMMIT_PENDING`` and ``GRID_PENDING`` at 1
+       after a ring reset, and the ``GRID_WRITE`` of step 16 is answered
+       ``BUSY``, so the next frame reads the old word. The case must be
+       generated again with the fence in the model. The other 11 runs pass
+       unchanged. No run holds the core in reset through a ``COMMIT`` yet
+   * - R3-5
+     - A ``BIST_START`` that the core has taken before a ring reset, while a
+       frame is in flight, starts only when that frame has ended. The
+       interface tells software to load the grid again after a reset that may
+       have cut a request, and those writes reach the macros before the test,
+       which then clears them. The ring reset has cleared ``BIST_PENDING``, so
+       software cannot see that a test is still to run until ``BIST_DONE``
+       rises. Releases 1.0 and 1.1 behave alike, because the fence does not
+       cover ``BIST_START``
+     - minor
+     - Open. Either the interface tells software to wait for ``BIST_DONE``
+       before loading the grid after a ring reset that may have cut a
+       ``BIST_START``, or the core holds grid writes while a test is requested
+     - Not covered. Found by reasoning on the RTL and seen in a simulation
+       outside the testbench, which is not kept (a frame held after its first
+       pixel, ``BIST_START``, a ring reset, a grid write, then the rest of the
+       frame)
+   * - R3-6
+     - ``a_commit_data_held_for_core`` and ``a_grid_data_held_for_core`` were
+       worked through the cases above. On release 1.0 they fire when the
+       committed copy or the staged word changes while the core can still take
+       the old request, in R3-3 as well, and they stay silent when
+       ``core_clk`` starts before the change. A request held behind an
+       unfinished grid write counts as takeable, which errs on the safe side.
+       Both are disabled only by ``ring_checks``, which is sound, because the
+       ring node cannot change either register while the ring domain is in
+       reset and a core reset clears the receivers' armed flags. The one edge
+       left unchecked is the one at which the registered ring reset is
+       asserted, since its check falls inside the reset
+     - minor
+     - No change. With the fence, neither register can change at that edge
+       while a request can be taken
+     - No assertion failed in the 12 testbench runs on release 1.1 (with
+       ``test=resets`` taken to its end) or on release 1.0 with the assertions
+       added. No committed step changes either register while a request can be
+       taken, so both assertions are vacuous until the steps of R3-1 and R3-2
+       exist
+   * - R3-7
+     - The status word from the core to the ring has the same shape, since the
+       ring may take a request that its synchronizer holds across a core reset
+       while ``ring_clk`` is stopped. It cannot change meanwhile, because the
+       word is loaded only when a status update is raised, and that waits for
+       the ring's probe answers after a reset of either domain. No assertion
+       states this, since ``a_status_data_stable`` covers only the time in
+       which the core holds its request
+     - minor
+     - No design change. ``a_status_data_held_for_ring`` mirrors R3-6 on
+       ``core_clk``, over the ring's armed flag and both stages of its
+       synchronizer
+     - The assertion runs in every testbench run of release 1.1

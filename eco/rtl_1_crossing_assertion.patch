@@ -1,6 +1,6 @@
 --- a/rtl/kdb_cdc.sv
 +++ b/rtl/kdb_cdc.sv
-@@ -670,6 +670,22 @@
+@@ -670,9 +670,33 @@
    a_grid_data_stable: assert property (@(posedge ring_clk) disable iff (!ring_checks)
      (grid_req || grid_ack_ring) |=> $stable({staged_grid_addr, staged_grid_data}));
  
@@ -22,4 +22,15 @@
 +
    a_status_data_stable: assert property (@(posedge core_clk) disable iff (!core_checks)
      status_req |=> $stable({status_errors, status_lost, status_bist_done, status_bist_fail}));
+ 
++  // The same for the status word, which the ring side can still take
++  logic status_takeable;
++
++  assign status_takeable = status_armed & (u_core_to_ring_sync.stage1[0] | status_req_ring);
++
++  a_status_data_held_for_ring: assert property (@(posedge core_clk) disable iff (!core_checks)
++    status_takeable |=> $stable({status_errors, status_lost, status_bist_done, status_bist_fail}));
++
+   a_grid_write_held: assert property (@(posedge core_clk) disable iff (!core_checks)
+     (grid_wr_req && !grid_wr_done) |=> (grid_wr_req && $stable({grid_wr_addr, grid_wr_data})));
  
