@@ -29,9 +29,10 @@ crossing inside the block is a four-phase handshake, so either clock may be
 slowed. A clock must run for its domain to enter or leave reset, and the
 ring side re-sends the configuration after a core reset only while
 ``ring_clk`` runs. While ``core_clk`` is stopped, requests from the ring wait
-with their pending bits at 1. ``core_clk`` should run across a ring reset
-whenever the grid is written soon after it (Kazoo-DBL interface, section
-Resets). In scan shift both ports carry the tester's clock at up to
+with their pending bits at 1. After a reset of either domain, ``COMMIT`` and
+``GRID_WRITE`` are answered ``BUSY`` until ``core_clk`` runs and the core has
+answered the probes, so a stopped ``core_clk`` needs no rule of its own
+across a ring reset (Kazoo-DBL interface, section Resets). In scan shift both ports carry the tester's clock at up to
 100 MHz.
 
 Boundary timing is counted from the mean clock arrival at the block's port

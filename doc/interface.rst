@@ -307,7 +307,9 @@ RESP is sent as 0x00, and the target writes the response into it.
      - Done
    * - 0x02
      - ``BUSY``
-     - Refused because a request of the same kind is pending, with no effect
+     - Refused because a request of the same kind is pending, or because the
+       core has not yet answered the probes after a reset (section Resets),
+       with no effect
    * - 0x03
      - ``BAD_ADDRESS``
      - Refused because the address is not mapped, with no effect. A read
@@ -359,7 +361,7 @@ not listed is answered ``BAD_ADDRESS``.
      - ``STATUS``
      - RO, W1C
      - See the table below
-     - 0 at ring reset
+     - 0x0003 at ring reset
    * - 0x03
      - ``BIST_RESULT``
      - RO
@@ -422,12 +424,14 @@ Software writes every register from 0x04 to 0x17 before the first
      - ``COMMIT_PENDING``
      - RO
      - A committed set is on its way to the core, or waits for the core to
-       leave reset and answer the probe (section Resets)
+       leave reset and answer the probe. Also 1 after a reset of either
+       domain until the core has answered the probes (section Resets)
    * - 1
      - ``GRID_PENDING``
      - RO
      - A grid word is on its way to the core or not yet written. When it
-       reads 0 again the word is in the macro
+       reads 0 again the word is in the macro. Also 1 after a reset of either
+       domain until the core has answered the probes (section Resets)
    * - 2
      - ``BIST_PENDING``
      - RO
@@ -470,7 +474,8 @@ Software writes every register from 0x04 to 0x17 before the first
        of them was reset, also when the transfer is sent again afterwards
        (section Resets)
 
-Every bit of ``STATUS`` is 0 after a ring reset. An event and a write of 1 to
+After a ring reset ``STATUS`` reads 0x0003 until the core has answered the
+probes, and 0 after that. An event and a write of 1 to
 the same sticky bit in one cycle leave the bit set. Frame errors and BIST
 results reach ``STATUS`` a few ``ring_clk`` cycles after the core sees them
 while both domains run. After a reset of either domain they wait for the
@@ -646,12 +651,22 @@ withdrawn without a transfer.
 After a reset pulse of the other domain, a side raises no new request until
 the other domain, out of reset, has answered a one-bit four-phase probe.
 After its own reset a side waits for two answers, because the other side may
-still answer a probe that the reset dropped. Requests made meanwhile are kept
-and sent once the probes are answered. These are ``COMMIT``, ``GRID_WRITE``
-and ``BIST_START`` on the ring side and status updates on the core side. With
-``core_clk`` stopped, ``COMMIT_PENDING``, ``GRID_PENDING`` and
-``BIST_PENDING`` stay 1 until ``core_clk`` runs and the core has left its
-reset. Status updates likewise wait until the ring domain has left its
+still answer a probe that the reset dropped. ``BIST_START`` on the ring side
+and status updates on the core side, when made meanwhile, are kept and sent
+once the probes are answered.
+
+``COMMIT`` and ``GRID_WRITE`` are refused meanwhile. A reset of either domain
+withdraws the ring side of a request, but the core's synchronizer can still
+hold it, and with ``core_clk`` stopped it holds it until the clock runs
+again. The core may take it then and copy the committed set or the staged
+grid word, so neither may change until the core has answered the probes.
+Until then ``COMMIT_PENDING`` and ``GRID_PENDING`` read 1, and a ``COMMIT`` or
+``GRID_WRITE`` is answered ``BUSY`` with no effect. With both clocks running
+this lasts a few ``ring_clk`` cycles after a ring reset and ends with the
+probe answer that sends the committed set again after a core reset. With
+``core_clk`` stopped, or the core held in reset, it lasts until the core runs
+out of reset. ``BIST_PENDING`` likewise stays 1 until then if a test was
+requested, and status updates wait until the ring domain has left its
 reset.
 
 First access after a reset:
@@ -670,8 +685,10 @@ First access after a reset:
   provided that ``ring_in_valid`` was low in the cycle before. The rest of a
   frame that was in progress when the reset ended is neither acted on nor
   forwarded, so the next node never sees a cut frame as a new one. A
-  request made in the first frames after the reset is answered ``OK`` and
-  waits, with its pending bit at 1, until the core has answered two probes.
+  ``COMMIT`` or ``GRID_WRITE`` in the first frame after the reset is
+  answered ``BUSY`` until the core has answered two probes, and software
+  repeats it once ``STATUS`` shows its pending bit at 0. A ``BIST_START``
+  is answered ``OK`` and waits, with ``BIST_PENDING`` at 1.
 
 Requests that cross a reset of the other domain:
 
@@ -685,19 +702,21 @@ Requests that cross a reset of the other domain:
    * - ``COMMIT``
      - If sent and not yet acknowledged it is abandoned and ``LOST`` is set,
        even though the committed set is sent again once the core has left
-       reset and answered the probe. A ``COMMIT`` made while the core is in
-       reset waits and is sent then
-     - The core has taken the set or not, always whole.
-       ``COMMIT_PENDING`` and ``CONFIGURED`` are cleared
+       reset and answered the probe. A ``COMMIT`` made before then is
+       answered ``BUSY``
+     - The core has taken the set or not, always whole, also when
+       ``core_clk`` was stopped and the core takes it after the reset.
+       ``CONFIGURED`` is cleared, and a ``COMMIT`` is answered ``BUSY`` until
+       the core has answered the probes
    * - ``GRID_WRITE``
      - If sent and not yet acknowledged it is abandoned and ``LOST`` is set.
-       The word was written whole or not at all. A grid write made while the
-       core is in reset waits and is sent then
+       The word was written whole or not at all. A ``GRID_WRITE`` made before
+       the core has left reset and answered the probe is answered ``BUSY``
      - The core copies the word and its address when it takes the request,
        so the word is written whole or not at all, and never to another
-       address. ``GRID_PENDING`` is cleared. A ``GRID_WRITE`` after the
-       reset is answered ``OK`` and waits until the core has written the
-       old word
+       address, also when ``core_clk`` was stopped and the core takes it
+       after the reset. A ``GRID_WRITE`` is answered ``BUSY`` until the core
+       has answered the probes
    * - ``BIST_START``
      - If sent it is abandoned and ``LOST`` is set. A test that was running
        stops, leaving the line buffer and grid partly overwritten. A request
@@ -710,16 +729,23 @@ Requests that cross a reset of the other domain:
      - An update in flight is dropped, and ``LOST`` is set by the next
        update
 
-A request withdrawn by a ring reset is dropped by the core within three
-``core_clk`` cycles while ``core_clk`` runs. A new ``COMMIT`` or
-``GRID_WRITE`` needs at least the reset and one 6-byte frame of ``ring_clk``
-(about 45 ns), so it never meets the old request. This argument needs
-``core_clk`` to run. If ``core_clk`` stops while a grid request is on its way
-to the core and a ring reset follows, the core can take the old request when
-``core_clk`` starts again and copy a staged word that a new ``GRID_WRITE`` has
-half overwritten, to the old address. Software therefore writes the grid
-after a ring reset only while ``core_clk`` runs. This case follows from the
-RTL and is not covered by a testbench run.
+The committed set and the staged grid word therefore never change while the
+core can still take a request for them, whatever the clocks and resets do.
+Release 1.0 let a ``GRID_WRITE`` change the staged word after a ring reset
+while a stopped core still held the old request, and relied on software to
+keep ``core_clk`` running. Release 1.1 refuses the request instead, and
+``test=resets`` stops ``core_clk`` with a request on its way, resets either
+domain and writes again, and checks every grid word.
+
+A ``BIST_START`` that the core has taken before a ring reset, while a frame
+is in flight, runs only when that frame has ended. The reset clears
+``BIST_PENDING``, so software cannot tell that the test is still to run, and
+grid writes made after the reset can reach the macros before the test
+overwrites them. Software that may have cut a ``BIST_START`` with a ring
+reset therefore loads the grid again only after ``BIST_DONE`` has risen, or
+after the frame in flight has ended and a test's 2,570 ``core_clk`` cycles
+have passed. This rule holds in both releases, and no testbench run covers
+it.
 
 After a reset of either domain that may have cut a request, software reads
 ``STATUS`` and repeats the request. A grid that may hold a cut test pattern is
