@@ -1084,10 +1084,56 @@ no input that makes it visible at a port:
 
 Neither could be proved equal by equivalence (``make mutant-proofs``). Each
 unit alone differs from its RTL with the unit's inputs free, and a proof of
-the whole block was undecided within 600 s. The two survivors of the draw in
-control logic (``u_noise_ctrl.first`` with its reset held off, and
-``u_line_timing.write_own`` set on every last group of a frame) have not
-been analysed and are listed as open.
+the whole block was undecided within 600 s.
+
+The two survivors of the draw in control logic (18 of 20 caught) were read
+in the same way, and neither is visible at a port:
+
+* ``kdb_noise_ctrl``, ``first`` not cleared by the core reset. ``first``
+  shifts every cycle beside ``valid``, which the reset still clears, so a
+  bit left over from before the reset can only sit where ``valid`` is 0.
+  ``issue_valid`` is low from the first reset edge on, and the first issue
+  after a reset waits for input pixel (2, 2), at least 131 beats into a
+  frame, so the stale bits have left ``first`` before any new position
+  enters. In ``result_user`` such a bit meets ``result_valid`` at 0, and
+  ``kdb_stream_out`` stores the sideband only with ``result_valid``. Through
+  ``first[1]`` and ``first[2]`` it can load the e2 and e3 settings copies
+  once more from the pending bank, no later than the second edge after the
+  reset. The first issue after a reset is position (0, 0) of a frame,
+  because ``pos`` resets to the origin, and it loads every copy again as it
+  enters each stage, so no valid position reads a stray load.
+* ``kdb_line_timing``, ``write_own`` set at the write of every line's last
+  group, so it stays 1 in rows 2 and up. Those rows then qualify for their
+  own read (``own_read``), which is made only when the read register of the
+  group's bank holds no current copy or takes a read in that cycle
+  (``word_lasting`` low). In the RTL this never happens while a group of row
+  R >= 2 waits. Group G is read for output row R - 2 at x = 4G - 6 (groups 0
+  and 1 at x = W - 3 and W - 1 of the row before), and the write of the
+  group before it, which comes first, waits for column 4G - 3, three issues
+  after that read. The next read into the same bank (group G + 4, at x = 4G + 10) needs
+  input that staging can take only after group G is written. At W = 4 mod 16
+  the read of group 0 for the next row lands in bank 0 in the cycle in which
+  the line's last group is written there, and ``write_fire`` holds the own
+  read off. The write of the mutant therefore fires in the same cycle as in
+  the RTL, whose assertion checks ``word_match`` at every write of rows 2
+  and up, and it merges the same word. Widths outside the legal range (not a
+  multiple of 4, or below 64) were not considered.
+
+Neither could be proved equal by equivalence. Each unit alone differs from
+its RTL with the unit's inputs free (the noise control at ``result_user``
+three cycles after a one-cycle reset, the line timing at ``bank_ce[0]`` with
+``in_frame_width`` changing from cycle to cycle), and a proof of the whole
+block was undecided within 600 s for each.
+
+Both were also simulated outside the testbench with a probe that counts
+where the mutant's state differs, on the twelve runs and on twelve extra
+cases of widths 64 to 128 with blanking, backpressure, size changes and
+short core resets near a frame's first position. The stale ``first`` bits
+and the extra ``write_own`` rows were reached, and every output and every
+line-buffer read count stayed the same. The stray settings load of the
+noise-control mutant needs a reset of two edges at a frame's start and was
+not reached. These cases are not kept as testbench runs, since none catches
+either mutant.
 
 A third survivor, a mutant that clears the ring probe count while the ring
 is up and no answer counts, let the core send status one cycle after its
