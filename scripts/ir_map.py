@@ -266,6 +266,9 @@ def macro_boxes(macros, lef_files):
 
 
 def command_draw(args):
+    unknown = sorted({character for character in args.name.upper() if character not in FONT})
+    if unknown:
+        raise ValueError(f"the run's name has characters that the picture cannot print: {''.join(unknown)}")
     die, straps, macros, blockages = read_def(args.def_file)
     run = Path(args.run)
     report = json.loads((run / "report.json").read_text())
@@ -293,7 +296,7 @@ def command_draw(args):
     full_scale = max(args.limit, peak_all)
     canvas.text(margin, 10, f"STATIC IR DROP AT {args.scale:g}x FULL-LOAD POWER, IN % OF {supply:g} V")
     canvas.text(margin, 32, f"SIGN-OFF DROP x {args.scale:g}: STATIC DROP SCALES WITH CURRENT. LIMIT {args.limit:g}%")
-    canvas.text(margin, 54, f"RUN {args.run}".upper())
+    canvas.text(margin, 54, args.name.upper())
 
     pad_half = PAD_SIZE / 2
     top = title_height
@@ -371,6 +374,7 @@ def main():
     sources.add_argument("--offsets", default="-7,-3.5,0,3.5,7", help="points along a strap from the bump, um")
     draw = commands.add_parser("draw", help="draw the drop map of a sign-off run")
     draw.add_argument("--run", required=True, help="sign-off output folder with ir/ and report.json")
+    draw.add_argument("--name", required=True, help="the run as the title names it, such as 'run 006'")
     draw.add_argument("--def", dest="def_file", required=True)
     draw.add_argument("--lef", action="append", required=True, help="macro LEF, for the outlines")
     draw.add_argument("--out", required=True)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import os
 import re
 import subprocess
@@ -28,6 +29,11 @@ CLOCK_PARTS = {
 VT_FLAVORS = ["LVT", "SLVT"]
 KINDS = ["switching", "internal", "leakage"]
 MATCH_TOLERANCE = 1e-3                          # relative, breakdown total against the report
+# The timer gives pin duties to three decimals only, so each cell's states
+# repeat its own leakage to within a percent and the sum far closer.
+CELL_TOLERANCE = 1e-2                           # relative, one cell's states against the timer
+SUM_TOLERANCE = 1e-4                            # relative, all cells' states against the timer
+POWER_UNITS = {"1mW": 1e-3, "1uW": 1e-6, "1nW": 1e-9, "1pW": 1e-12, "1fW": 1e-15}
 
 
 def read_power(path):
@@ -86,6 +92,152 @@ def read_breakdown(path, window):
     return rows
 
 
+# LEAKAGE STATES
+# The timer weights each leakage state of a cell by the product of the duties
+# of every pin in its condition, outputs included, and drops the rest. The
+# states of a cell whose output toggles then add up to well under one, and its
+# leakage is understated. Here a combinational cell's states are weighted by
+# their inputs alone, since the outputs follow from them. A sequential cell
+# keeps every pin, as its outputs hold state. Whatever probability is left
+# takes the cell's leakage without a condition.
+def read_leakage_states(paths):
+    """{cell: {"tables": {supply pin: {"states": [(literals, W)], "default": W}}, "outputs": set,
+    "sequential": bool}} from Liberty files."""
+    cells = {}
+    token = re.compile(r"(\w+)\s*\(([^)]*)\)\s*\{|\}")
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.DOTALL)
+        unit = re.search(r"leakage_power_unit\s*:\s*\"?(\w+)\"?\s*;", text)
+        if unit is None or unit.group(1) not in POWER_UNITS:
+            raise ValueError(f"{path}: no leakage_power_unit that is understood")
+        scale = POWER_UNITS[unit.group(1)]
+        stack, cell = [], None
+        for match in token.finditer(text):
+            if match.group(0) != "}":
+                stack.append((match.group(1), match.group(2).strip().strip('"'), match.end()))
+                if match.group(1) == "cell" and len(stack) == 2:
+                    cell_name = stack[-1][1]
+                    cell = {"tables": {}, "outputs": set(), "sequential": False}
+                continue
+            if not stack:
+                raise ValueError(f"{path}: unbalanced braces")
+            group, name, start = stack.pop()
+            if cell is None or group not in ("leakage_power", "pin", "cell", "ff", "latch", "ff_bank", "latch_bank",
+                                              "statetable"):
+                continue
+            body = text[start:match.start()] if group in ("leakage_power", "pin") else ""
+            if group == "leakage_power":
+                value = re.search(r"\bvalue\s*:\s*([-+\d.eE]+)\s*;", body)
+                when = re.search(r'\bwhen\s*:\s*"([^"]*)"', body)
+                supply = re.search(r"\brelated_pg_pin\s*:\s*\"?(\w+)\"?\s*;", body)
+                if value is None:
+                    raise ValueError(f"{path}: leakage_power without a value in cell {cell_name}")
+                table = cell["tables"].setdefault(supply.group(1) if supply else "", {"states": [], "default": 0.0})
+                if when is None:
+                    table["default"] += float(value.group(1)) * scale
+                    continue
+                condition = when.group(1).strip()
+                if not re.fullmatch(r"\(?\s*!?\w+(\s*\*\s*!?\w+)*\s*\)?", condition):
+                    raise ValueError(f"{path}: unparsed leakage condition '{condition}' in cell {cell_name}")
+                literals = [(word.lstrip("!"), not word.startswith("!")) for word in re.findall(r"!?\w+", condition)]
+                table["states"].append((literals, float(value.group(1)) * scale))
+            elif group == "pin" and re.search(r"\bdirection\s*:\s*(output|inout|internal)\s*;", body):
+                cell["outputs"].add(name)
+            elif group in ("ff", "latch", "ff_bank", "latch_bank", "statetable"):
+                cell["sequential"] = True
+            elif group == "cell" and len(stack) == 1:
+                cells[name] = cell
+                cell = None
+        if stack:
+            raise ValueError(f"{path}: unbalanced braces")
+    return cells
+
+
+def has_states(cell):
+    return any(table["states"] for table in cell["tables"].values())
+
+
+def state_leakage(cell, duties):
+    """Leakage in W as the timer weights the states, and as weighted here. Each supply pin has its own table."""
+    timer, weighted = 0.0, 0.0
+    for supply, table in cell["tables"].items():
+        inputs_only = not cell["sequential"] and any(
+            pin not in cell["outputs"] for literals, _ in table["states"] for pin, _ in literals)
+        covered = 0.0
+        for literals, value in table["states"]:
+            everything, chosen = 1.0, 1.0
+            for pin, high in literals:
+                if pin not in duties:
+                    raise ValueError(f"no duty for pin {pin}")
+                chance = duties[pin] if high else 1.0 - duties[pin]
+                everything *= chance
+                if not (inputs_only and pin in cell["outputs"]):
+                    chosen *= chance
+            timer += everything * value
+            weighted += chosen * value
+            covered += chosen
+        if covered > 1.0 + 1e-6:
+            raise ValueError(f"leakage conditions of {supply or 'the cell'} overlap, their weights add up to "
+                             f"{covered:.4f}")
+        if table["states"]:
+            weighted += max(0.0, 1.0 - covered) * table["default"]
+    return timer, weighted
+
+
+def read_states(path, window, library):
+    """Leakage of each cell and the change to it, summed by breakdown row, in mW."""
+    lines = open(path).read().splitlines()
+    if not lines or lines[0] != f"window {window}" or lines[-1] != "end":
+        raise ValueError(f"{path}: not a complete states report of window {window}")
+    changes, counted = {}, 0
+    totals = {"timer": 0.0, "repeated": 0.0, "states": 0.0}
+    for line in lines[1:-1]:
+        words = line.split()
+        try:
+            if len(words) not in (6, 7):
+                raise ValueError
+            name, master, unit, vt, clock = words[:5]
+            reported = float(words[5])
+            duties = {pin: float(duty) for pin, duty in
+                      (entry.split("=") for entry in (words[6].split(",") if len(words) == 7 else []))}
+        except ValueError:
+            raise ValueError(f"{path}: unparsed line '{line}'") from None
+        cell = library.get(master)
+        if cell is None or not has_states(cell):
+            if cell is None and reported != 0.0:
+                raise ValueError(f"{path}: {name} ({master}) leaks {reported:.3e} W but is in no library")
+            timer = weighted = reported
+        else:
+            try:
+                timer, weighted = state_leakage(cell, duties)
+            except ValueError as error:
+                raise ValueError(f"{path}: {name} ({master}): {error}") from None
+            if abs(timer - reported) > CELL_TOLERANCE * reported + 1e-15:
+                raise ValueError(f"{path}: {name} ({master}) states give {timer:.4e} W, the timer {reported:.4e} W")
+            counted += 1
+        change = 1e3 * (weighted - reported)
+        totals["timer"] += 1e3 * reported
+        totals["repeated"] += 1e3 * timer
+        totals["states"] += 1e3 * weighted
+        keys = [("total", "standard_cells"), ("unit", unit), ("vt", vt)] + ([("clock", clock)] if clock != "-" else [])
+        for key in keys:
+            changes[key] = changes.get(key, 0.0) + change
+    if abs(totals["repeated"] - totals["timer"]) > SUM_TOLERANCE * totals["timer"]:
+        raise ValueError(f"{path}: the states give {totals['repeated']:.5f} mW as the timer weights them, "
+                         f"the timer {totals['timer']:.5f} mW")
+    return changes, counted, totals
+
+
+def apply_states(rows, changes):
+    for key, change in changes.items():
+        if key not in rows:
+            raise ValueError(f"states report has a row {' '.join(key)} that the breakdown lacks")
+        rows[key]["leakage"] += change
+        rows[key]["total"] += change
+
+
 def breakdown_tables(rows):
     """Text tables of the breakdown, one column a window, in mW, and a short one for the printed result."""
     windows = list(rows)
@@ -118,7 +270,8 @@ def breakdown_tables(rows):
 
     note = ["The kind, unit and threshold voltage views each add up to the standard-cell total. The clock rows",
             "are a part of it and are counted in the unit rows as well. A register's clock pin is charged with",
-            "the register's internal power while its other pins are held still.", ""]
+            "the register's internal power while its other pins are held still. Leakage states are weighted",
+            "by the duties of each cell's inputs, and of a sequential cell's outputs too.", ""]
     full = (table("Standard cells by kind (mW)", kinds + total) + table("Clock network (mW)", parts + classes) +
             note + table("Units (mW)", units) + table("Leakage by threshold voltage (mW)", flavors))
     short = table("Breakdown at SS (mW)", kinds + parts + flavors)
@@ -146,12 +299,13 @@ def main():
     # ANALYSIS
     os.makedirs(args.reports, exist_ok=True)
     for window in WINDOWS:
-        for kind in ("power", "activity", "breakdown"):
+        for kind in ("power", "activity", "breakdown", "states"):
             path = f"{args.reports}/{window}.{kind}.rpt"
             if os.path.exists(path):
                 os.remove(path)
-    if os.path.exists(f"{args.reports}/breakdown.txt"):
-        os.remove(f"{args.reports}/breakdown.txt")
+    for name in ("breakdown.txt", "libraries.txt"):
+        if os.path.exists(f"{args.reports}/{name}"):
+            os.remove(f"{args.reports}/{name}")
     environment = dict(os.environ, POWER_DEF=args.def_file, POWER_SPEF=args.spef, POWER_SDC=args.sdc,
                        POWER_PARASITICS=args.parasitics, POWER_ACTIVITY=args.activity,
                        POWER_REPORTS=args.reports, POWER_WINDOWS=" ".join(WINDOWS))
@@ -173,9 +327,22 @@ def main():
     item("clock periods", exit_code == 0 and not periods,
          f"{len(periods)} dump periods differ from the SDC" + (f": {periods[0]}" if periods else ""))
 
+    # LEAKAGE TABLES
+    try:
+        library = read_leakage_states(open(f"{args.reports}/libraries.txt").read().split())
+        stated = sum(1 for cell in library.values() if has_states(cell))
+        if not stated:
+            raise ValueError("no cell of the libraries has leakage states")
+        item("leakage tables", True, f"{stated} library cells with leakage states")
+    except (OSError, ValueError) as error:
+        library = None
+        item("leakage tables", False, str(error))
+
     # STANDARD-CELL POWER
     # A breakdown that is missing, cut short or does not add up to the
-    # report fails its window's power item.
+    # report fails its window's power item. Leakage states that cannot be
+    # weighted again, or that do not give the timer's own sum when weighted
+    # as the timer does, fail it too and leave the window out of the ratios.
     cells, breakdowns = {}, {}
     for window in WINDOWS:
         try:
@@ -198,10 +365,25 @@ def main():
             breakdowns.pop(window, None)
             item(f"{window} power", False, f"standard cells {cells[window]:.3f} mW; breakdown: {error}")
             continue
+        path = f"{args.reports}/{window}.states.rpt"
+        try:
+            if library is None:
+                raise ValueError("no leakage tables")
+            changes, counted, leakage = read_states(path, window, library)
+            apply_states(breakdowns[window], changes)
+        except (OSError, ValueError) as error:
+            breakdowns.pop(window, None)
+            cells.pop(window)
+            item(f"{window} power", False, f"leakage states: {error}")
+            continue
+        cells[window] += changes.get(("total", "standard_cells"), 0.0)
+        item(f"{window} leakage states", True,
+             f"{leakage['states']:.3f} mW weighted by input state, {leakage['timer']:.3f} mW from the timer; "
+             f"weighted as the timer does, the tables of {counted} cells give {leakage['repeated']:.5f} mW")
+        kinds = breakdowns[window]["total", "standard_cells"]
         item(f"{window} power", cells[window] > 0.0,
-             f"standard cells {cells[window]:.3f} mW (sequential {groups['Sequential']:.3f}, combinational "
-             f"{groups['Combinational']:.3f}, clock {groups['Clock']:.3f}); macros {groups['Macro']:.3f} mW, "
-             f"not counted")
+             f"standard cells {cells[window]:.3f} mW (switching {kinds['switching']:.3f}, internal "
+             f"{kinds['internal']:.3f}, leakage {kinds['leakage']:.3f}); macros {groups['Macro']:.3f} mW, not counted")
 
     # RATIOS
     for window, limit in RATIO_LIMITS.items():

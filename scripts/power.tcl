@@ -10,6 +10,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $slow_libs {
   read_liberty $lib
 }
+set reports $::env(POWER_REPORTS)
+set out [open $reports/libraries.txt w]
+puts $out [join $slow_libs \n]
+close $out
 
 # DESIGN
 read_def $::env(POWER_DEF)
@@ -18,7 +22,6 @@ read_sdc $::env(POWER_SDC)
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-set reports $::env(POWER_REPORTS)
 switch $::env(POWER_PARASITICS) {
   spef {
     read_spef $::env(POWER_SPEF)
@@ -170,9 +173,13 @@ proc add_power {table key values} {
                     [expr {$leakage + $add_leakage}]]
 }
 
-proc write_breakdown {window path} {
+# Each cell's leakage and pin duties also go to a states report, from which
+# power.py weights the leakage states again.
+proc write_breakdown {window path states_path} {
   global cells registers register_data_pins units
   set scene [sta::cmd_scene]
+  set states [open $states_path w]
+  puts $states "window $window"
   array set sums {}
   foreach key [concat {{total standard_cells} {vt LVT} {vt SLVT}} \
                  [lmap unit [concat $units clock_tree repair top_level] {list unit $unit}] \
@@ -188,7 +195,17 @@ proc write_breakdown {window path} {
     if {$clock ne ""} {
       add_power sums [list clock $clock] $values
     }
+    set duties {}
+    foreach pin [get_pins -of_objects $inst] {
+      if {![$pin is_pwr_gnd]} {
+        lappend duties [get_property $pin lib_pin_name]=[lindex [get_property $pin activity] 1]
+      }
+    }
+    puts $states [format "%s %s %s %s %s %.6e %s" [get_full_name $inst] [get_property $inst ref_name] $unit $vt \
+                    [expr {$clock eq "" ? "-" : $clock}] [lindex $values 2] [join $duties ,]]
   }
+  puts $states end
+  close $states
 
   # The held pins get a duty of 0.5, which weights the clock pin's
   # state-dependent tables evenly. They are released afterwards, and the
@@ -219,6 +236,6 @@ foreach window $::env(POWER_WINDOWS) {
   report_activity_annotation > $reports/$window.activity.rpt
   report_power -digits 6 > $reports/$window.power.rpt
   set reported [clock seconds]
-  write_breakdown $window $reports/$window.breakdown.rpt
+  write_breakdown $window $reports/$window.breakdown.rpt $reports/$window.states.rpt
   puts "window $window: power [expr {$reported - $start}] s, breakdown [expr {[clock seconds] - $reported}] s"
 }

@@ -112,12 +112,13 @@ design-targets: $(CHECK_DEF) $(CHECK_NETLIST) scripts/check_floorplan.py $(LAYOU
 # for the bumps from a routed DEF's M9 straps.
 IR_RUN         ?= build/signoff/kazoo_dbl
 IR_MAP         ?= $(IR_RUN)/ir_map.png
+IR_NAME        ?= $(error give the run's name for the map's title, such as IR_NAME="run 007")
 IR_SOURCES_DEF ?= $(CHECK_DEF)
 MACRO_LEFS      = $(foreach macro,fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 .PHONY: ir-map ir-sources
 ir-map: $(IR_RUN)/ir/VDD.voltage.csv $(IR_RUN)/ir/VSS.voltage.csv $(IR_RUN)/layout/final.def scripts/ir_map.py
-	python3 scripts/ir_map.py draw --run $(IR_RUN) --def $(IR_RUN)/layout/final.def \
+	python3 scripts/ir_map.py draw --run $(IR_RUN) --name "$(IR_NAME)" --def $(IR_RUN)/layout/final.def \
 	  $(addprefix --lef ,$(MACRO_LEFS)) --out $(IR_MAP)
 
 ir-sources: $(IR_SOURCES_DEF) scripts/ir_map.py
