@@ -262,13 +262,13 @@ commit 0bd0ce1.
        ``GRID_PENDING`` read 1, so the ``GRID_WRITE`` is answered ``BUSY`` and
        the staged word and its address hold. The core writes the old word
        whole to the old address whenever its clock starts
-     - Not yet covered by a testbench run. Steps 13 and 14 of ``test=resets``
-       stop ``core_clk`` before their ``GRID_WRITE``, so its request never
-       reaches the core's synchronizer. A new step must stop the clock a set
-       time after the RESP byte of a first write, send a second write of
-       another word to another address, start the clock during its data bytes
-       and check both addresses through the next frame. It must be seen to
-       fail on release 1.0 through ``a_grid_data_held_for_core`` and the frame
+     - ``test=resets`` step 21: a grid request stopped before, in and just
+       after the core's synchronizer, a ring reset, and a write of another
+       word with the clock started among its data bytes, at its RESP byte or
+       later, then a frame over the grid. The grid SRAM model checks every
+       word written against the words that ``GRID_WRITE`` frames carried
+       there. On release 1.0 that check fails (a word written that no frame
+       carried) and ``a_grid_data_held_for_core`` fires
    * - R3-2
      - The sequence of R3-1 for ``COMMIT``. In release 1.0 the ring reset
        clears ``COMMIT_PENDING`` and ``CONFIGURED``, and a ``COMMIT`` of a
@@ -282,10 +282,10 @@ commit 0bd0ce1.
      - The reset fence of R3-1. The ``COMMIT`` is answered ``BUSY``, the core
        takes the first set whole, and ``CONFIGURED`` stays 0 until a later
        ``COMMIT`` is answered ``OK``
-     - Not yet covered. A step of ``test=resets`` built like the one for R3-1,
-       with two sets that differ in every field and a frame after the clock
-       starts that must use the first set. It must be seen to fail on release
-       1.0 through ``a_commit_data_held_for_core``
+     - ``test=resets`` steps 23 and 24: two sets that differ in every field,
+       and a frame after the clock starts that must use one set whole, as
+       the answer says. On release 1.0 the frames pass in zero-delay
+       simulation and ``a_commit_data_held_for_core`` fires
    * - R3-3
      - A core reset, alone or with a ring reset, with ``core_clk`` stopped
        through the pulse and a grid request on its way as in R3-1. In release
@@ -306,10 +306,9 @@ commit 0bd0ce1.
        probe, so the new ``GRID_WRITE`` is answered ``BUSY``. The word taken
        at the first edge is the old one and is still dropped by the reset, and
        ``LOST`` is set as before
-     - Not yet covered. A step of ``test=resets`` with the clock stopped as in
-       R3-1 and a core reset in place of the ring reset.
-       ``a_grid_data_held_for_core`` fires on release 1.0 in this case,
-       although no word is written
+     - ``test=resets`` step 22, step 21 with a core reset in place of the ring
+       reset. On release 1.0 the grid is right and
+       ``a_grid_data_held_for_core`` fires
    * - R3-4
      - With the fence, a reset of either domain refuses ``COMMIT`` and
        ``GRID_WRITE`` for a while, also when no request was in flight, where
@@ -336,13 +335,12 @@ commit 0bd0ce1.
        after a ring reset, both columns of the table of requests that cross a
        reset, the software rule after that table, and the configuration rule,
        which holds only for a ``COMMIT`` answered ``OK``
-     - ``test=resets`` on release 1.1 fails at step 13, and a copy of the
-       testbench that goes on after a miss also misses at steps 16 and 17. In
-       each, ``STATUS`` reads ``COMMIT_PENDING`` and ``GRID_PENDING`` at 1
-       after a ring reset, and the ``GRID_WRITE`` of step 16 is answered
-       ``BUSY``, so the next frame reads the old word. The case must be
-       generated again with the fence in the model. The other 11 runs pass
-       unchanged. No run holds the core in reset through a ``COMMIT`` yet
+     - The model and the cases of release 1.1 carry the fence. ``test=resets``
+       steps 13, 16 and 17 expect ``BUSY`` and both pending bits after a
+       reset, and step 25 makes a ``COMMIT``, a ``GRID_WRITE`` and a
+       ``STATUS`` read in the first ring cycle after each reset, which release
+       1.0 answers ``OK``. No run holds the core in reset through a
+       ``COMMIT``
    * - R3-5
      - A ``BIST_START`` that the core has taken before a ring reset, while a
        frame is in flight, starts only when that frame has ended. The
@@ -375,11 +373,9 @@ commit 0bd0ce1.
      - minor
      - No change. With the fence, neither register can change at that edge
        while a request can be taken
-     - No assertion failed in the 12 testbench runs on release 1.1 (with
-       ``test=resets`` taken to its end) or on release 1.0 with the assertions
-       added. No committed step changes either register while a request can be
-       taken, so both assertions are vacuous until the steps of R3-1 and R3-2
-       exist
+     - On release 1.0 with the assertions added, steps 21 to 24 make them
+       fire, and the 1.0 cases do not. No assertion fails in the twelve runs
+       of release 1.1
    * - R3-7
      - The status word from the core to the ring has the same shape, since the
        ring may take a request that its synchronizer holds across a core reset

@@ -41,6 +41,41 @@ pending term of 1.0 and both inverted probe-count bits, and drives the loads
 that the old term drove. No register is added, so the scan chains are those
 of 1.0.
 
+Tests
+-----
+
+``tb.patch`` and ``model.patch`` change the testbench and the model, and the
+copy's cases are generated from the patched model.
+
+* The model answers ``COMMIT`` and ``GRID_WRITE`` with ``BUSY`` and shows both
+  pending bits while the fence is up. The case generator expects the fence in
+  the first frame after a ring reset and while ``core_clk`` is stopped after a
+  reset. It takes the fence as gone after a ``STATUS`` poll, or after 40 ring
+  cycles (220 core cycles) with both clocks running, and refuses to write any
+  other expectation that the fence would change.
+* The grid SRAM model checks every word written after the power-on reset
+  against the words that ``GRID_WRITE`` frames carried to that word of either
+  macro, and the memory test's all-0 and all-1 words.
+* The bench can stop ``core_clk`` a set number of core edges after a ring byte
+  and start it at one, accept ``OK`` or ``BUSY``, and drop the frame that
+  belongs to the other answer.
+
+===== ============================================================ ======================
+Step  ``test=resets``                                              Release 1.0
+===== ============================================================ ======================
+21    A grid request stopped before, in and just after the core's  Torn word written to
+      synchronizer, a ring reset, and a write of another word      the old address
+      with the clock started at its data bytes, its RESP or later
+22    The same with a core reset                                   Passes, assertion fails
+23-24 ``COMMIT`` of two sets that differ in every field            Passes, assertion fails
+25    ``COMMIT``, ``GRID_WRITE`` and a ``STATUS`` read in the      ``OK`` where ``BUSY``
+      first ring cycle after a ring reset and after a core reset   is expected
+===== ============================================================ ======================
+
+Release 1.0 passes steps 22 to 24 because a zero-delay simulation never shows
+a set torn, and the core reset drops the torn copy. Only
+``a_grid_data_held_for_core`` and ``a_commit_data_held_for_core`` catch it.
+
 Files
 -----
 

@@ -75,7 +75,8 @@ eco1-equiv: $(ECO_BUILD)/$(ECO_STAGE).v $(ECO_BUILD)/1_synth.v
 ECO_CHECK_VARS = CHECK_STAGE=$(ECO_STAGE) CHECK_DEF=$(ECO_BUILD)/$(ECO_STAGE).def \
                  CHECK_NETLIST=$(ECO_BUILD)/$(ECO_STAGE).v CHECK_SPEF= POWER_PARASITICS=extract \
                  SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt SCRIPTS_OUT=build/scripts_eco1 \
-                 RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH)"
+                 RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH)" \
+                 SRAM_MODELS="$(addprefix $(ECO_SRC)/,$(SRAM_MODELS))"
 
 eco1-project-checks: $(ECO_BUILD)/$(ECO_STAGE).def $(ECO_BUILD)/$(ECO_STAGE).v $(ECO_RTL_FILES) $(ECO_BENCH)
 	$(MAKE) --no-print-directory project-checks $(ECO_CHECK_VARS)
