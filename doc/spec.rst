@@ -158,7 +158,10 @@ Control
   crossing into the core is a four-phase request and acknowledge through
   ``kdb_sync``, with the data held in registers that have no reset. After a
   reset each side waits for a probe of the other side to be answered before
-  it raises a request. The core copies a grid word and its address when it
+  it raises a request. Until the core has answered, the ring side also
+  refuses ``COMMIT`` and ``GRID_WRITE``, so the committed set and the staged
+  word hold while the core can still take a request that the reset withdrew
+  (release 1.1). The core copies a grid word and its address when it
   takes the request, so a ring reset cannot tear a write in progress. The
   configuration passes from the working registers to a committed copy
   (ring), a staged set (core) and a pending bank loaded at the input's start
@@ -1012,9 +1015,15 @@ model and is selected by ``+test=NAME``.
        in reset fails the run. An error flag raised while the core still
        waits for its two probe answers after a core reset, which is caught
        when a stopped ``core_clk`` starts again with the core's probe up,
-       must reach the ring after a following ring reset, without ``LOST``. The bound from the rise of ``core_rst_n`` to
-       the rise of ``s_axis_tready`` (Kazoo-DBL interface, section Resets)
-       is asserted on 7 resets
+       must reach the ring after a following ring reset, without ``LOST``.
+       The bound from the rise of ``core_rst_n`` to the rise of
+       ``s_axis_tready`` (Kazoo-DBL interface, section Resets) is asserted
+       on 7 resets. In release 1.1, grid and commit requests stopped with
+       ``core_clk`` in each stage of the crossing, a ring or core reset, and
+       a new request with the clock started among its data bytes, after
+       which every grid word and the set in use are checked, and a
+       ``COMMIT``, ``GRID_WRITE`` and ``STATUS`` read in the first ring cycle
+       after each reset
    * - ``wide``
      - One 4,096 x 16 frame at SX = 8 on a full 17 x 13 grid, then a
        64 x 2,056 frame and a 64 x 16 frame after it. Latency of every output
@@ -1148,11 +1157,12 @@ These cases stay open:
   sees only the ports and the SRAM enables at idle. No testbench run counts
   or bounds them. The runs check
   only the outputs at those widths against the model.
-* A ring reset while a grid request is on its way to the core with
-  ``core_clk`` stopped can write a half-overwritten word to the old address
-  (Kazoo-DBL interface, section Resets). The hazard is avoided by a software
-  rule, and no run exercises it. ``test=resets`` stops ``core_clk`` across a
-  ring reset and a later ``GRID_WRITE``, but with no request on its way.
+* A ``BIST_START`` taken by the core before a ring reset can still
+  overwrite a grid that software loads after the reset (Kazoo-DBL interface,
+  section Resets). It is left to a software rule that no run covers. The
+  torn grid word of release 1.0 after a ring reset with ``core_clk`` stopped
+  is closed by the reset fence of release 1.1 and covered by
+  ``test=resets``.
 
 The findings of the plan review and the runs that cover them are listed in
 the Kazoo-DBL design review.
