@@ -13,7 +13,7 @@ gds = "build/kazoo_dbl_eco1/8_eco1.gds"
 # FROZEN
 # Everything but the patch's logic stays as in 1.0.
 [frozen]
-start = "build/kazoo_dbl/7_eco.odb"
+start = "build/kazoo_dbl/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO that adds two gates in the ring domain and no register; ports, pins, outline, the placement of every 1.0 cell and the clock tree stay as released"
 
