@@ -302,8 +302,8 @@ IR analysis is run again with the real bump positions.
 Views
 -----
 
-``make views`` builds the hand-off views from the final routed database into
-``build/kazoo_dbl/views``, and reads each one back. The LEF abstract and the
+``make views`` builds the hand-off views from the routed database of release
+1.1 into ``build/kazoo_dbl_eco1/views``, and reads each one back. The LEF abstract and the
 two Liberty models are also kept in the repository under ``views/`` (run
 005), and the sign-off holds them equal to the ones just built.
 
