@@ -847,7 +847,7 @@ were clocked every cycle but loaded only on an event. Commit df8f97b gates them
      - 40%
 
 Leakage is about 1.12 mW of the 2.49 mW idle power of the routed build of
-commit df8f97b. The idle figure is only 0.9% inside its limit.
+commit df8f97b, as the timer gives it. The idle figure is only 0.9% inside its limit.
 
 No line-buffer macro may be enabled on more than half the cycles at full
 rate. SRAM enable duty is counted by the SRAM duty check from the same
@@ -900,6 +900,55 @@ multiply array (0.18 mW) lead at idle, and the multiply array (5.20 mW),
 the interpolator (2.74 mW) and the noise stage (2.42 mW) at full load. The
 check writes the whole table by kind, clock-tree part, unit and threshold
 flavor to its reports.
+
+The leakage row above is the timer's own figure, and it is low at full and
+partial load. The kit's leakage tables depend on the state of every pin of
+a cell, outputs included, and the timer weights each state by the product
+of the duties of all pins in its condition. For a cell whose output toggles
+those weights add up to well under one (0.26 for one full adder of the
+multiply array), and the rest of the time counts no leakage. At idle almost
+every net holds still, so the one state that holds has weight one and the
+figure is right. On 4,000 cells drawn at random, the time spent in each
+state in the dump gave 74.2 uW at full load and 74.0 uW at idle, where the
+timer gave 55.0 and 73.5 uW. The power check therefore weights a
+combinational cell's states by its inputs alone, and gives any weight left
+over the cell's leakage without a condition. Weighted so, leakage is within
+1% at every load, and the flops' leakage rises from 252.8 uW at full load to
+258.8 uW at idle because the gated banks hold other states.
+
+.. list-table:: Standard-cell power of release 1.1, run 007, with leakage weighted by state
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Kind
+     - Full load
+     - Idle
+     - Partial load
+     - Share of idle
+   * - Switching
+     - 7.289 mW
+     - 0.540 mW
+     - 2.375 mW
+     - 25%
+   * - Internal
+     - 8.968 mW
+     - 0.698 mW
+     - 3.030 mW
+     - 33%
+   * - Leakage
+     - 0.897 mW
+     - 0.904 mW
+     - 0.903 mW
+     - 42%
+   * - Standard cells
+     - 17.154 mW
+     - 2.142 mW (12.5%)
+     - 6.307 mW (36.8%)
+     - 100%
+
+Release 1.1 adds two gates in the ring domain and changes no activity of the
+workload, so these figures apply to release 1.0 as well. The partial ratio
+is 36.8% against its limit of 40%, and the idle ratio 12.5% against 15%.
 
 SRAM power is not part of the ratios. Taken as 2.0 mW for each 256x64 and
 3.0 mW for each 256x128 when enabled every cycle, scaled by the measured
@@ -954,6 +1003,11 @@ fixed from the routed designs before and at that commit (section Floorplan).
 
 After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test.
+
+Release 1.1 changes the RTL once, for the review finding of a torn grid word
+after a reset with ``core_clk`` stopped (Kazoo-DBL design review, R3-1). The
+change is a patch on the frozen RTL, and an ECO brings it into the 1.0
+layout, so ``rtl/`` still holds the RTL of release 1.0.
 
 Verification
 ------------
