@@ -87,3 +87,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,528
      - 006_release.rst
+   * - 007
+     - 5144e96
+     - Release 1.1 ECO: whole sign-off of 1.0 and the ECO with --record (SIGNOFF PASS both)
+     - +38.5 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - incremental route of 6 nets
+     - 0
+     - 7,528
+     - 007_eco1_signoff.rst
