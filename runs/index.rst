@@ -97,3 +97,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,528
      - 007_eco1_signoff.rst
+   * - 008
+     - 14123fe
+     - Release 1.1: whole sign-off of 1.0 and the ECO, and --release on the ECO (SIGNOFF PASS all), views
+     - +38.5 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - incremental route of 6 nets
+     - 0
+     - 7,528
+     - 008_release.rst

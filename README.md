@@ -17,11 +17,17 @@ unit is `runs/005_placement.png`, the global-route congestion map
 `runs/007_ir_map.png`. The placement and congestion pictures were drawn from
 run 005, whose layout release 1.1 keeps apart from two gates.
 
-**Status: release 1.1 candidate.** The ECO and release 1.0 both gave SIGNOFF
-PASS in run 007 (commit 5144e96), with every project check passing; the
-release run of release 1.1 follows. Release 1.0 is the sign-off of commit
-6be3de2 (run 006). `signoff/pending` is empty. The runs are recorded in
-`runs/`.
+**Status: signed off, release 1.1.** Release 1.1 is the sign-off of commit
+14123fe (run 008): `make -j 2 signoff` and `make views` in a clean checkout
+with an empty build folder, and `signoff run signoff/kazoo_dbl_eco1.toml
+--release` in a second one. The ECO's configuration gave SIGNOFF PASS in
+both (31 checks passed, three not applicable), with `frozen`, `goals`,
+`rebuilt` and `record` judged and passed. Release 1.0's configuration, which `make signoff` runs beside it, gave
+SIGNOFF PASS on the same run (30 passed) with its six planted faults
+caught, so 1.0 still builds and signs off unchanged. The project checks
+passed every item on both routed netlists, and the views were built from
+the ECO and read back. `signoff/pending` is empty. Release 1.0 is the
+sign-off of commit 6be3de2 (run 006). The runs are recorded in `runs/`.
 
 ## Release 1.1
 
