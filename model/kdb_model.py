@@ -739,6 +739,9 @@ class RegisterFile:
     the core. Accepted CONTROL actions and grid writes are appended to
     actions as ("commit",), ("bist_start",) or ("grid_write", waddr, word).
     Pending bits in status decide BUSY; the model does not set them itself.
+    fenced is set by the caller from a reset of either domain until the core
+    has answered its probes. Meanwhile COMMIT and GRID_WRITE are refused and
+    both of their pending bits read 1.
     """
 
     def __init__(self):
@@ -746,6 +749,12 @@ class RegisterFile:
         self.status = 0
         self.bist_result = 0
         self.actions = []
+        self.fenced = False
+
+    def pending(self):
+        """STATUS bits 1:0 as the ring side sees them."""
+        fence = STATUS_COMMIT_PENDING | STATUS_GRID_PENDING if self.fenced else 0
+        return (self.status | fence) & (STATUS_COMMIT_PENDING | STATUS_GRID_PENDING)
 
     def read(self, addr):
         """(data, resp) of a REG_READ."""
@@ -754,7 +763,7 @@ class RegisterFile:
         if addr == REG_CONTROL:
             return 0, RESP_OK
         if addr == REG_STATUS:
-            return self.status & 0x1F3F, RESP_OK
+            return (self.status | self.pending()) & 0x1F3F, RESP_OK
         if addr == REG_BIST_RESULT:
             return self.bist_result & 0x3FFF, RESP_OK
         if addr in WRITE_MASKS:
@@ -772,7 +781,7 @@ class RegisterFile:
         if addr == REG_CONTROL:
             resp = RESP_OK
             if data & CONTROL_COMMIT:
-                if self.status & STATUS_COMMIT_PENDING:
+                if self.pending() & STATUS_COMMIT_PENDING:
                     resp = RESP_BUSY
                 else:
                     self.actions.append(("commit",))
@@ -790,7 +799,7 @@ class RegisterFile:
         """resp of a GRID_WRITE. WADDR bits 15:9 set count as BAD_ADDRESS."""
         if node_from_address(waddr) is None:
             return RESP_BAD_ADDRESS
-        if self.status & STATUS_GRID_PENDING:
+        if self.pending() & STATUS_GRID_PENDING:
             return RESP_BUSY
         self.actions.append(("grid_write", waddr, word))
         return RESP_OK

@@ -217,6 +217,16 @@ module kdb_cdc (
     end
   end
 
+  // RING: RESET FENCE
+  // A reset of either domain withdraws the ring side of a request that the
+  // core's synchronizer may still hold, and a stopped core_clk keeps it
+  // there. Until the core has answered the probes after the reset it may
+  // still take it, so the data behind COMMIT and GRID_WRITE must not change
+  // meanwhile: both are answered BUSY, with their pending bits at 1.
+  logic core_fence;
+
+  assign core_fence = (core_probes_due != 2'd0);
+
   // RING: COMMIT SENDER
   // After a core reset the committed set is sent again, if there is one.
   assign commit_raise = commit_want & ~commit_req & ~commit_ack_ring & core_ready;
@@ -245,7 +255,7 @@ module kdb_cdc (
     end
   end
 
-  assign commit_pending = commit_want | commit_req | commit_ack_ring;
+  assign commit_pending = commit_want | commit_req | commit_ack_ring | core_fence;
 
   // RING: GRID SENDER
   assign grid_raise = grid_want & ~grid_req & ~grid_ack_ring & core_ready;
@@ -272,7 +282,7 @@ module kdb_cdc (
     end
   end
 
-  assign grid_pending = grid_want | grid_req | grid_ack_ring;
+  assign grid_pending = grid_want | grid_req | grid_ack_ring | core_fence;
 
   // RING: BIST START SENDER
   assign bist_raise = bist_want & ~bist_req & ~bist_ack_ring & core_ready;
@@ -670,8 +680,32 @@ module kdb_cdc (
   a_grid_data_stable: assert property (@(posedge ring_clk) disable iff (!ring_checks)
     (grid_req || grid_ack_ring) |=> $stable({staged_grid_addr, staged_grid_data}));
 
+  // A request that the core can still take, from the first stage of its
+  // synchronizer on while the receiver is armed, holds the ring registers
+  // that the take copies, whatever a reset has done to the ring side.
+  logic commit_takeable;
+  logic grid_takeable;
+
+  assign commit_takeable = commit_armed & (u_ring_to_core_sync.stage1[3] | commit_req_core);
+  assign grid_takeable = grid_armed & (u_ring_to_core_sync.stage1[2] | grid_req_core);
+
+  a_commit_data_held_for_core: assert property (@(posedge ring_clk) disable iff (!ring_checks)
+    commit_takeable |=> $stable({committed_width, committed_height, committed_sx, committed_sy,
+      committed_noise_offset, committed_noise_slope, committed_core_gain, committed_edge_shift, committed_blend}));
+
+  a_grid_data_held_for_core: assert property (@(posedge ring_clk) disable iff (!ring_checks)
+    grid_takeable |=> $stable({staged_grid_addr, staged_grid_data}));
+
   a_status_data_stable: assert property (@(posedge core_clk) disable iff (!core_checks)
     status_req |=> $stable({status_errors, status_lost, status_bist_done, status_bist_fail}));
+
+  // The same for the status word, which the ring side can still take
+  logic status_takeable;
+
+  assign status_takeable = status_armed & (u_core_to_ring_sync.stage1[0] | status_req_ring);
+
+  a_status_data_held_for_ring: assert property (@(posedge core_clk) disable iff (!core_checks)
+    status_takeable |=> $stable({status_errors, status_lost, status_bist_done, status_bist_fail}));
 
   a_grid_write_held: assert property (@(posedge core_clk) disable iff (!core_checks)
     (grid_wr_req && !grid_wr_done) |=> (grid_wr_req && $stable({grid_wr_addr, grid_wr_data})));

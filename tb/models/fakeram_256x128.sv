@@ -5,6 +5,24 @@
 `define KDB_BENCH_STATE
 package kdb_bench_state;
   bit sram_idle = 1'b0;          // set by the testbench while no pixel is in flight
+  bit grid_watch = 1'b0;         // set by the testbench once the power-on reset is over
+  bit grid_sent [string];        // words that GRID_WRITE frames carried, by WADDR
+  string grid_fault = "";
+
+  function automatic string grid_key(logic [15:0] waddr, logic [127:0] word);
+    return $sformatf("%04h %032h", waddr, word);
+  endfunction
+
+  // A grid macro may write a word that a GRID_WRITE frame carried to that word of either
+  // macro, or a memory test pattern. Anything else is a torn or misplaced word.
+  function automatic void grid_written(logic [7:0] address, logic [127:0] word);
+    if (grid_watch && grid_fault == "" && word != '0 && word != '1
+        && !grid_sent.exists(grid_key({8'h00, address}, word))
+        && !grid_sent.exists(grid_key({8'h01, address}, word))) begin
+      grid_fault = $sformatf("grid word %0d written with %h, which no GRID_WRITE carried there",
+                             address, word);
+    end
+  endfunction
 endpackage
 `endif
 
@@ -36,6 +54,13 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in] | {127'd0, stuck};
+    end
+  end
+
+  // Only the grid store uses this macro
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      kdb_bench_state::grid_written(addr_in, wd_in);
     end
   end
 
