@@ -7,7 +7,7 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 CONFIG    := signoff/$(TOP).toml
 
 .DEFAULT_GOAL := all
-.PHONY: all synth early-synth equiv signoff signoff-base signoff-eco1 model-test cases-check clean FORCE
+.PHONY: all synth early-synth equiv signoff model-test cases-check clean FORCE
 .PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
 
 include tools/tools.mk
@@ -51,7 +51,6 @@ include flow/layout.mk
 include scripts/scripts.mk
 include flow/views.mk
 include scripts/pictures.mk
-include eco/eco.mk
 
 PLACED_DEF     ?= $(LAYOUT_DIR)/3_3_detail_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_detail_place.v
@@ -73,19 +72,9 @@ equiv: $(EQ_NETLIST) $(SYNTH_NETLIST)
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= build/signoff/$(TOP)
 
-# Release 1.0 and its ECO are signed off each with its own configuration;
-# make -j 2 signoff runs both at once.
-ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
-
-signoff: signoff-base signoff-eco1
-
-signoff-base: synth $(LAYOUT_GOAL)
+signoff: synth $(LAYOUT_GOAL) views
 	status=0; signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory project-checks || status=1; exit $$status
-
-signoff-eco1: synth $(LAYOUT_GOAL) views
-	status=0; signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	  $(MAKE) --no-print-directory eco1-project-checks || status=1; exit $$status
 
 # MODEL
 model-test:
@@ -98,7 +87,7 @@ cases-check:
 # Every step runs, and the summary counts them.
 CI_OUT := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function eco1-ci-function model-test cases-check ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function model-test cases-check ci-place ci-equiv ci-early ci-floorplan
 
 ci-function:
 	signoff run $(CONFIG) -j 4 --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
@@ -127,4 +116,4 @@ ci: | build
 
 # CLEAN
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(CI_OUT) build/signoff/$(TOP) $(ECO_SIGNOFF_OUT)
+	rm -rf $(BUILD) $(CI_OUT) build/signoff/$(TOP)

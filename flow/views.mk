@@ -2,7 +2,7 @@
 # What chip integration takes for each copy of the block, built from the
 # final routed database into $(VIEWS_DIR), and each view read back once.
 
-.PHONY: views-build
+.PHONY: views views-build
 
 VIEWS_DIR     = $(LAYOUT_DIR)/views
 VIEWS_CHECKS  = $(VIEWS_DIR)/checks
@@ -120,3 +120,6 @@ $(VIEWS_CHECKS)/compare.ok: $(foreach side,block model,$(foreach corner,$(VIEWS_
 
 views-build: $(VIEWS) $(VIEWS_READS) $(VIEWS_CHECKS)/compare.ok
 	@cat $(VIEWS_DIR)/compare.txt
+
+views: gds
+	$(MAKE) --no-print-directory views-build

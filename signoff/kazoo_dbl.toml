@@ -6,6 +6,32 @@ synth = "build/kazoo_dbl/1_synth.v"
 def = "build/kazoo_dbl/7_eco.def"
 gds = "build/kazoo_dbl/7_eco.gds"
 
+# GOALS
+# Timing margins of releases 1.0 and 1.1, held in every mode
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_bist_FF_ns"
+min = 0.006
+
 # MODES
 [[mode]]
 name = "func"
@@ -82,8 +108,11 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # HAND-OFF VIEWS
-# The committed views are those of release 1.1, built from the ECO's
-# database and held by its own configuration.
+# The abstract must equal release 1.1's, so that the chip takes the new base
+# at the same pins and outline.
+[[rebuilt]]
+committed = "views/kazoo_dbl.lef"
+built = "build/kazoo_dbl/views/kazoo_dbl.lef"
 
 # SCAN
 [[inserted]]
