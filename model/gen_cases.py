@@ -36,6 +36,7 @@ OP_TEST_MODE = 0x11
 OP_CLOCK_ARM = 0x12
 OP_CHECK_EITHER = 0x13
 OP_SKIP_UNLESS = 0x14
+OP_CORE_RESET_PORT = 0x15
 
 MAGIC = 0x4B444231
 FLAG_WORKLOAD = 1
@@ -89,6 +90,7 @@ class Case:
         self.ring_cycles = 0
         self.core_cycles = 0
         self.core_running = True
+        self.core_held = False          # core_rst_n held low across script words
         self.fence = "unknown"          # "up", "clear" or "unknown"; power-on is a reset
         self.armed_ring = None
 
@@ -141,6 +143,17 @@ class Case:
             self.ring_cycles += length + 2 if ring_domain else 0
             self.fence_raised(ring_domain)
 
+    def hold_core_reset(self, phase=100):
+        # The fence stays up for as long as the port is low, whatever the clocks do
+        self.op(OP_CORE_RESET_PORT, phase & 0xFF)
+        self.core_held = True
+        self.fence = "up"
+
+    def let_go_core_reset(self, phase=100):
+        self.op(OP_CORE_RESET_PORT, 1 << 8 | (phase & 0xFF))
+        self.core_held = False
+        self.fence = "unknown" if self.core_running else "up"
+
     def reset_wait(self):
         self.op(OP_RESET_WAIT)
         if self.armed_ring is not None:
@@ -161,17 +174,21 @@ class Case:
         # The first frame after a ring reset starts in the cycle after it, well inside the
         # probes. After a core reset the ring side sees the end later, and an armed reset
         # may end long before the script goes on, so those are not certain.
-        self.fence = "up" if (ring_domain and certain) or not self.core_running else "unknown"
+        self.fence = ("up" if (ring_domain and certain) or not self.core_running or self.core_held
+                      else "unknown")
 
     def fence_unknown(self):
-        if self.fence == "up" and self.core_running:
+        if self.fence == "up" and self.core_running and not self.core_held:
             self.fence = "unknown"
 
     def fence_waited(self, long_enough):
-        if self.core_running and self.fence != "clear":
+        if self.core_running and not self.core_held and self.fence != "clear":
             self.fence = "clear" if long_enough else "unknown"
 
     def fence_cleared(self):
+        if self.core_held:
+            raise ValueError(f"{self.name} step {self.step_count}: the fence cannot clear while "
+                             "the core is held in reset")
         self.fence = "clear"
         self.registers.fenced = False
 
@@ -1257,6 +1274,140 @@ def case_resets():
         case.wait_committed()
     case.read_status(model.STATUS_CONFIGURED, after_ring_reset | lost)
     frame_and_drain()
+
+    # 22. The core held in reset through a COMMIT, a GRID_WRITE and a read of STATUS. For as
+    # long as the port is low both requests are refused, both pending bits read 1, and the
+    # frame offered meanwhile is held. First after a ring reset: CONFIGURED is 0 and stays 0,
+    # and the frame waits for a COMMIT made after the release. Then with a set committed,
+    # which the core receives again after the release. The set offered during the hold
+    # differs in every field from the one that the next frame must use, and that frame reads
+    # the node of the refused grid word.
+    configured = model.STATUS_CONFIGURED
+
+    def differs(first, second):
+        fields = ("sx", "sy", "noise_offset", "noise_slope", "core_gain", "edge_shift")
+        return (all(getattr(first, name) != getattr(second, name) for name in fields)
+                and all(a != b for a, b in zip(first.blend, second.blend)))
+
+    def differing_set(*others):
+        # SX from 5 and SY from 4, so that the frame reads only the 3 x 3 nodes loaded
+        sx = rng.choice([value for value in range(5, 9) if all(value != o.sx for o in others)])
+        sy = rng.choice([value for value in range(4, 9) if all(value != o.sy for o in others)])
+        for _ in range(1000):
+            candidate = model.Config(width=width, height=height, sx=sx, sy=sy,
+                                     noise_offset=rng.randrange(0, 6000),
+                                     noise_slope=rng.randrange(0, 64),
+                                     core_gain=rng.randrange(8, 160),
+                                     edge_shift=rng.randrange(0, 12),
+                                     blend=tuple(rng.randrange(0, 128) for _ in range(16)))
+            if all(differs(candidate, other) for other in others):
+                return candidate
+        raise ValueError(f"resets step {case.step_count}: no set differs in every field")
+
+    def telling_frame(cfg, other_sets, refused_words):
+        # Content on which another set, or a refused word written, changes the output
+        pixels = content()
+        grid = case.current_grid()
+        expected = model.filter_frame(pixels, grid, cfg)
+        for other in other_sets:
+            if model.filter_frame(pixels, grid, other) == expected:
+                raise ValueError(f"resets step {case.step_count}: frame blind to a set")
+        for waddr, word in refused_words:
+            words = dict(case.grid_memory)
+            words[waddr] = word
+            if model.filter_frame(pixels, model.grid_from_words(words.items()), cfg) == expected:
+                raise ValueError(f"resets step {case.step_count}: frame blind to word {waddr:#x}")
+        return pixels
+
+    def refused_while_held(offered, node):
+        case.program(offered)
+        case.commit()
+        waddr = model.node_address(*node)
+        word = legal_word0(rng, case.grid_memory[waddr + 1])
+        case.grid_write(waddr, word, retry=False)
+        case.read(model.REG_STATUS)
+        return waddr, word
+
+    def committed_after_release(cfg):
+        case.program(cfg)
+        case.commit()
+        if case.committed != cfg:
+            raise ValueError(f"resets step {case.step_count}: COMMIT after the release refused")
+        case.wait_committed()
+
+    # CONFIGURED at 0: the ring reset's own fence is over before the core's port falls
+    case.step()
+    case.clear_status(model.STATUS_STICKY)
+    case.read_status(configured, 0x1F3F)
+    earlier = case.committed
+    case.reset(True, 3, phase=60)
+    case.registers.status = 0
+    case.wait_probes()
+    case.read(model.REG_STATUS)
+    case.hold_core_reset(phase=100)
+    case.ring_idle(8)
+    offered = differing_set(earlier)
+    after = differing_set(earlier, offered)
+    refused = [refused_while_held(offered, (1, 1))]
+    held = case.frame(telling_frame(after, (earlier, offered), refused), cfg=after, gate=True)
+    case.release()
+    case.ring_idle(60)
+    case.commit()
+    case.read(model.REG_STATUS)
+    case.let_go_core_reset(phase=100)
+    case.wait_probes()
+    case.read(model.REG_STATUS)
+    case.core_wait(600)
+    case.assert_in_below(held["first_beat"] + 1)
+    committed_after_release(after)
+    case.wait_out(held["last_out"])
+
+    # CONFIGURED at 1: the set committed before the hold is sent again, not the one offered
+    kept = case.committed
+    case.hold_core_reset(phase=160)
+    case.ring_idle(8)
+    offered = differing_set(kept)
+    refused = [refused_while_held(offered, (0, 1))]
+    resent = case.frame(telling_frame(kept, (offered,), refused), gate=True)
+    case.release()
+    case.ring_idle(20)
+    case.let_go_core_reset(phase=40)
+    case.wait_probes()
+    case.read(model.REG_STATUS)
+    case.wait_out(resent["last_out"])
+    after = differing_set(kept, offered)
+    committed_after_release(after)
+    info = case.frame(telling_frame(after, (kept, offered), refused), gate=True)
+    case.release()
+    case.wait_out(info["last_out"])
+
+    # 23. The same with core_clk stopped as the port falls. The clock runs for a while with the
+    # port low and stops again before it rises, and the fence holds until the clock starts and
+    # the core has left reset.
+    case.step()
+    kept = case.committed
+    case.op(OP_CLOCK_STOP)
+    case.hold_core_reset()
+    case.ring_idle(8)
+    offered = differing_set(kept)
+    refused = [refused_while_held(offered, (1, 0))]
+    case.op(OP_CLOCK_START)
+    case.ring_idle(60)
+    case.commit()
+    case.read(model.REG_STATUS)
+    case.op(OP_CLOCK_STOP)
+    case.let_go_core_reset()
+    case.ring_idle(20)
+    case.commit()
+    case.read(model.REG_STATUS)
+    case.op(OP_CLOCK_START)
+    case.wait_probes()
+    case.read(model.REG_STATUS)
+    after = differing_set(kept, offered)
+    committed_after_release(after)
+    info = case.frame(telling_frame(after, (kept, offered), refused), gate=True)
+    case.release()
+    case.wait_out(info["last_out"])
     case.step()
     case.end()
     return case

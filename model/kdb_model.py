@@ -739,6 +739,7 @@ class RegisterFile:
     the core. Accepted CONTROL actions and grid writes are appended to
     actions as ("commit",), ("bist_start",) or ("grid_write", waddr, word).
     Pending bits in status decide BUSY; the model does not set them itself.
+    An accepted COMMIT sets CONFIGURED, and a refused one leaves it as it was.
     fenced is set by the caller from a reset of either domain until the core
     has answered its probes. Meanwhile COMMIT and GRID_WRITE are refused and
     both of their pending bits read 1.
@@ -785,6 +786,7 @@ class RegisterFile:
                     resp = RESP_BUSY
                 else:
                     self.actions.append(("commit",))
+                    self.status |= STATUS_CONFIGURED
             if data & CONTROL_BIST_START:
                 if self.status & STATUS_BIST_PENDING:
                     resp = RESP_BUSY

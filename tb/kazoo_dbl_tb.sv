@@ -35,6 +35,7 @@ module kazoo_dbl_tb;
   localparam logic [7:0] OP_CLOCK_ARM = 8'h12;
   localparam logic [7:0] OP_CHECK_EITHER = 8'h13;
   localparam logic [7:0] OP_SKIP_UNLESS = 8'h14;
+  localparam logic [7:0] OP_CORE_RESET_PORT = 8'h15;
 
   // SRAM IDLE
   localparam logic [7:0] RING_REG_WRITE = 8'h01;
@@ -658,6 +659,16 @@ module kazoo_dbl_tb;
     reset_busy = 1'b0;
   endtask
 
+  // Holds core_rst_n at a level across script words. With core_clk running the port changes
+  // between edges, as in apply_reset; with the clock stopped it changes at once.
+  task automatic set_core_reset_port(input bit level, input int phase);
+    if (core_clock_run) begin
+      @(posedge core_clk);
+      #((core_high_ns + core_low_ns) * phase / 256.0);
+    end
+    core_rst_n = level;
+  endtask
+
   // Waits a nanosecond so that the sequencer has cleared the arming flags
   initial begin : armed_reset
     #1;
@@ -1064,6 +1075,9 @@ module kazoo_dbl_tb;
             apply_reset(argument[48], int'(argument[31:16]), int'(argument[7:0]), argument[41],
                         argument[42], argument[43]);
           end
+        end
+        OP_CORE_RESET_PORT: begin
+          set_core_reset_port(argument[8], int'(argument[7:0]));
         end
         OP_RESET_WAIT: begin
           wait ((!arm_pending && !reset_busy && !clock_arm_pending) || failed);
