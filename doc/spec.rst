@@ -722,6 +722,206 @@ within 30 ps of the mean clock arrival, because the port budgets count from
 that mean. ``ring_clk`` drives a small tree in the north-east corner. The
 synchronizers of each crossing stand beside the receiving logic.
 
+Spare cells
+-----------
+
+Release 1.2 lays out release 1.1's RTL again as a new base that carries
+spare cells, so that a later functional fix changes metal and via layers
+only. The spares are placed and fixed before the main placement, their
+inputs are tied off, and the clock tree, the scan chains and every repair
+step leave them alone. Floorplan, clocks, constraints, modes, pins and
+outline are those of release 1.1, and every target of this specification
+holds with the spares in place.
+
+Mix
+~~~
+
+We chose the mix from the cells that a late fix in this block takes. The
+control logic of ``u_cdc``, ``u_regs``, the ring node and the BIST controller
+is mostly INVx1, SDFHx1, AO32x1, AND2 and AND3, OR2 and OR3, and OA21 cells
+in release 1.1's layout. Release 1.1's own fix was two AND3x1 gates in the
+ring domain. The fix that design review R3-5 points to, the core holding
+grid writes while a test is requested, takes a gate or two on the grid write
+path and perhaps a register in the core domain.
+
+Every group holds the cells below. A control group holds two more.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 18 20 14 48
+
+   * - Kind
+     - Master
+     - Per group
+     - Use in a fix
+   * - Inverter
+     - INVx1
+     - 2
+     - Polarity, and the select of a multiplexer
+   * - Buffer
+     - BUFx4
+     - 1
+     - A new net with several loads or a long wire
+   * - NAND
+     - NAND2x1
+     - 1
+     - General logic
+   * - NOR
+     - NOR2x1
+     - 1
+     - General logic, or a synchronous clear
+   * - AND
+     - AND3x1
+     - 1
+     - As in release 1.1's fix, or an AND2 with one input tied high
+   * - OR
+     - OR3x1
+     - 1
+     - An OR2 or OR3 term
+   * - AND-OR
+     - AO22x1
+     - 1
+     - With an inverter, a 2:1 multiplexer
+   * - OR-AND
+     - OA21x2
+     - 1
+     - A hold or enable term
+   * - XOR
+     - XOR2x1
+     - 1
+     - A compare or a toggle
+   * - Scan flop
+     - SDFHx1
+     - 2
+     - A register, reset through the AND3x1 on its D input
+   * - Tie cells
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - Hold the group's inputs
+   * - Control group only
+     - DFFASRHQNx1, SDFHx1
+     - 1 each
+     - A synchronizer or reset stage, and a third register
+
+The kit has no 2:1 multiplexer cell and no scan flop with a reset. An AO22x1
+with an INVx1 on the select stands in for the multiplexer. The block's
+registers reset synchronously, so a register with a reset is an SDFHx1
+behind an AND3x1 or NOR2x1, as synthesis builds them. The only flops with an
+asynchronous clear are the first stages of the reset synchronizers
+(DFFASRHQNx1, not scanned), so that master goes to the control groups only,
+for a fix of a synchronizer or of the reset fence.
+
+Drive strengths are those of the control logic. OA21x2 is the smallest OA21
+that the flow may use, since it never uses the kit's xp and x1p cells.
+BUFx4 is the tree's leaf buffer and can carry a new enable to a bank of
+registers or a wire across a group pitch.
+
+All spares are LVT. They leak at every load and never switch, and the SLVT
+limit of section Size counts them. A metal fix cannot change a threshold
+voltage, so a fix on a path that needs SLVT speed takes a base-layer change.
+
+Count
+~~~~~
+
+A standard group is 14 cells, 6.534 um of row, and a control group 16 cells,
+9.288 um. With the grid below there are 48 standard groups and 4 control
+groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Groups
+     - Number
+     - Cells
+     - Area (um2)
+   * - Standard
+     - 48
+     - 672
+     - 84.7
+   * - Control
+     - 4
+     - 64
+     - 10.0
+   * - Total
+     - 52
+     - 736
+     - 94.7
+
+With release 1.1's 49,520 placed cells the block would hold 50,256, of which
+the 736 spares are 1.5%. Their 94.7 um2 add 0.27% to the utilization.
+
+Placement
+~~~~~~~~~
+
+Standard groups stand on a regular grid of 11 columns by 7 rows over the
+core, 21.16 um by 21.75 um, each at the centre of its grid square. A centre
+that falls on a macro, a pin channel, the keep-out or a cut row moves to the
+nearest free site within 9 um (Manhattan). A centre with no free site that
+near is dropped, because the neighbouring groups cover the rows round it.
+In a trial of this rule on the floorplan's rows, 48 of the 77 centres were
+kept, and no sampled site lay more than 21.6 um from a group's place.
+
+Control groups stand at the centres of the four grid squares between the
+standard groups in the area east of the keep-out, x 94.2 to 137.4 um and
+y 44.2 to 86.2 um, where ``u_regs``, ``u_cdc``, the ring node, the BIST
+controller and the reset synchronizers were placed in release 1.1.
+
+A group's cells stand in two adjacent rows at the group's place, in the
+order of the table. Each cell takes the nearest free site run that holds it,
+never over a tap, in a placement blockage or on a row that the macro halos
+removed. A standard group spans about 3.5 um and a control group about
+5 um.
+
+Distances are measured Manhattan, from a site's lower-left corner to a
+cell's. From every site of every row, outside the macros, the pin channels
+and the keep-out, a spare of each kind of the standard group must lie within
+25 um. The DFFASRHQNx1 of the control groups must lie within 35 um of every
+site in the control area, whose corners are the farthest from the four
+groups. The spare-cell check reads the final DEF and fails on any count,
+group, placement, tie, connected output or distance that differs from this
+section.
+
+The spares are placed by a stage of their own between the power grid and
+global placement, as FIXED and dont_touch, so the placer places the logic
+round them. Scan swap runs before them and never sees them. Scan stitching,
+the tree builder, timing repair and buffering, leakage recovery, the ECO
+stage, the detailed placer and filler insertion leave them alone.
+
+Connection
+~~~~~~~~~~
+
+* Every spare input is tied to its own group's TIELOx1, except the SETN and
+  RESETN pins of DFFASRHQNx1, which go to the group's TIEHIx1 so that the
+  flop is held in neither set nor clear. Inputs held low give every gate a
+  known output. The tie nets are dont_touch.
+* Outputs are left unconnected.
+* A spare register's CLK is tied low. On the tree its 108 clock pins would
+  run at idle, where the trunk and the ungated branches already take
+  0.76 mW of the 2.14 mW idle power of release 1.1 (run 007). A
+  spare register that a fix takes gets a metal connection from CLK to the
+  nearest leaf net of its clock, or of its bank's clock gate. The leaf's
+  skew moves by a picosecond or two, and the ECO times it again.
+* SE and SI of a spare SDFHx1 are tied low, and no chain includes it. A used
+  one joins a chain with metal only: SE goes to the ``scan_en`` net of a
+  neighbouring scan flop, and the chain is cut between two neighbouring
+  flops of the same clock, A and B. The spare's SI takes A's QN net and B's
+  SI takes the spare's QN. The chain grows by one flop, and its list is
+  written again. A used DFFASRHQNx1 stays off the chains, as the reset
+  synchronizers do.
+
+Instances are named ``spare_gNN_KIND_I`` (for example ``spare_g03_nand2_0``),
+with ``spare_gNN_tielo`` and ``spare_gNN_tiehi`` for the tie cells and
+``spare_gNN_low`` and ``spare_gNN_high`` for their nets. Groups are numbered
+over the grid from the south-west, and the control groups follow.
+
+Power
+~~~~~
+
+Spare leakage counts in every power figure of section Power, and the power
+check gives the spares a row of their own at full load, idle and partial
+load. Their inputs never move, so they draw leakage only.
+
 Size
 ----
 
