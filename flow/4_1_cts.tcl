@@ -209,10 +209,11 @@ foreach entry $sram_clocks {
 
 # The tree builder leaves small gated clocks without a tree (up to 37
 # registers were seen). Such a net, driven straight from a clock gate or the
-# port, gets one buffer.
+# port, gets one buffer. The spares' tie nets, which reach their flops' clock
+# pins, are passed over.
 set leaf_buffers {}
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
     continue
   }
   set sinks 0

@@ -204,35 +204,68 @@ proc port_names {block patterns} {
   return [lsort -dictionary $names]
 }
 
-# Core scan ports start above seven equal strips of the die, and the ring
-# chain's join the clocks, resets and ring east of the line buffer. The
-# stitching step later moves each pair above its chain's ends.
-set core_chains [expr {$scan_chain_count - 1}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set x [expr {($chain + 0.5) * $die_width / $core_chains}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
-    -location [list [expr {$x - 1.0}] $die_height] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
-    -location [list [expr {$x + 1.0}] $die_height] -force_to_die_boundary
+# A held abstract gives every signal pin its place, layer and size, so that
+# the layout keeps the pins of the release that wrote it. Without one the
+# pins are placed afresh.
+proc held_pins {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach {block name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1\n} $text] {
+    if {![regexp {USE SIGNAL} $body]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x0 y0 x1 y1]} {
+      error "pin $name of $path has no layer and rectangle"
+    }
+    lappend pins [list $name $layer $x0 $y0 $x1 $y1]
+  }
+  return $pins
 }
 
-set band_y0 [expr {$south_y + $lb_height}]
-set band_y1 $north_y
-set west_names  [port_names $block $west_pins]
-set east_names  [port_names $block $east_pins]
-set north_names {}
-foreach name [port_names $block $north_pins] {
-  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] || $chain == $scan_ring_chain} {
-    lappend north_names $name
+if {$held_pin_abstract ne ""} {
+  set pins [held_pins $held_pin_abstract]
+  if {[llength $pins] != [llength [$block getBTerms]]} {
+    error "$held_pin_abstract holds [llength $pins] signal pins, the netlist [llength [$block getBTerms]] ports"
   }
+  foreach pin $pins {
+    lassign $pin name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+  }
+  puts "pins held from $held_pin_abstract: [llength $pins]"
+} else {
+  # Core scan ports start above seven equal strips of the die, and the ring
+  # chain's join the clocks, resets and ring east of the line buffer. The
+  # stitching step later moves each pair above its chain's ends.
+  set core_chains [expr {$scan_chain_count - 1}]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set x [expr {($chain + 0.5) * $die_width / $core_chains}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
+      -location [list [expr {$x - 1.0}] $die_height] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
+      -location [list [expr {$x + 1.0}] $die_height] -force_to_die_boundary
+  }
+
+  set band_y0 [expr {$south_y + $lb_height}]
+  set band_y1 $north_y
+  set west_names  [port_names $block $west_pins]
+  set east_names  [port_names $block $east_pins]
+  set north_names {}
+  foreach name [port_names $block $north_pins] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] || $chain == $scan_ring_chain} {
+      lappend north_names $name
+    }
+  }
+  set_io_pin_constraint -pin_names $west_names -region [format "left:%.3f-%.3f" $band_y0 $band_y1]
+  set_io_pin_constraint -pin_names $east_names -region [format "right:%.3f-%.3f" $band_y0 $band_y1]
+  set_io_pin_constraint -pin_names $north_names \
+    -region [format "top:%.3f-%.3f" [expr {$line_buffer_east + $pin_corner_avoidance}] \
+      [expr {$die_width - $pin_corner_avoidance}]]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $pin_corner_avoidance
 }
-set_io_pin_constraint -pin_names $west_names -region [format "left:%.3f-%.3f" $band_y0 $band_y1]
-set_io_pin_constraint -pin_names $east_names -region [format "right:%.3f-%.3f" $band_y0 $band_y1]
-set_io_pin_constraint -pin_names $north_names \
-  -region [format "top:%.3f-%.3f" [expr {$line_buffer_east + $pin_corner_avoidance}] \
-    [expr {$die_width - $pin_corner_avoidance}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance
 
 # REPORT
 puts "rows after cutting: [llength [$block getRows]]"

@@ -30,7 +30,10 @@ define run_layout_stage
 	echo "stage $(2): wall $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/$(2).log
 endef
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(call stage_inputs,floorplan,$(LAYOUT_NETLIST)) $(BUILD)/tool_versions.txt
+# The committed abstract holds the pins that the floorplan keeps.
+HELD_PIN_ABSTRACT = views/kazoo_dbl.lef
+
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(call stage_inputs,floorplan,$(LAYOUT_NETLIST) $(HELD_PIN_ABSTRACT)) $(BUILD)/tool_versions.txt
 	$(call run_layout_stage,floorplan,2_1_floorplan)
 
 $(LAYOUT_DIR)/2_2_scan_swap.odb: $(call stage_inputs,scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb)
@@ -39,7 +42,11 @@ $(LAYOUT_DIR)/2_2_scan_swap.odb: $(call stage_inputs,scan_swap,$(LAYOUT_DIR)/2_1
 $(LAYOUT_DIR)/2_3_pdn.odb: $(call stage_inputs,pdn,$(LAYOUT_DIR)/2_2_scan_swap.odb)
 	$(call run_layout_stage,pdn,2_3_pdn)
 
-$(LAYOUT_DIR)/3_1_place.odb: $(call stage_inputs,place,$(LAYOUT_DIR)/2_3_pdn.odb $(LAYOUT_SDC))
+# Spare cells are placed and fixed before the logic, which places round them.
+$(LAYOUT_DIR)/2_4_spares.odb: $(call stage_inputs,spares,$(LAYOUT_DIR)/2_3_pdn.odb)
+	$(call run_layout_stage,spares,2_4_spares)
+
+$(LAYOUT_DIR)/3_1_place.odb: $(call stage_inputs,place,$(LAYOUT_DIR)/2_4_spares.odb $(LAYOUT_SDC))
 	$(call run_layout_stage,place,3_1_place)
 
 $(LAYOUT_DIR)/3_2_scan_stitch.odb: $(call stage_inputs,scan_stitch,$(LAYOUT_DIR)/3_1_place.odb)
@@ -122,8 +129,9 @@ $(LAYOUT_DIR)/%.png: $(call content,scripts/layout_image.tcl $(LAYOUT_DIR)/%.def
 	  $(DRAW) scripts/layout_image.tcl > $(LAYOUT_LOGS)/image_$*.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/image_$*.log; exit 1; }
 
-.PHONY: floorplan place cts groute droute final eco gds floorplan-check layout-image route-image layout-reports
+.PHONY: floorplan spares place cts groute droute final eco gds floorplan-check layout-image route-image layout-reports
 floorplan: $(LAYOUT_DIR)/2_3_pdn.odb
+spares: $(LAYOUT_DIR)/2_4_spares.odb
 place: $(LAYOUT_DIR)/3_3_detail_place.odb
 cts: $(LAYOUT_DIR)/4_1_cts.odb
 groute: $(LAYOUT_DIR)/5_1_groute.odb

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-read_db $design_dir/2_3_pdn.odb
+read_db $design_dir/2_4_spares.odb
 foreach lib $slow_libs {
   read_liberty $lib
 }

@@ -59,10 +59,11 @@ proc clock_root {net} {
   error "clock path of [$start getName] is deeper than 64 cells"
 }
 
+# Spare flops stay off the chains, with their clock and scan pins tied.
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -217,8 +218,8 @@ proc remove_driver {net} {
   }
 }
 
-# The scan ports move along the north edge to above their chain's ends,
-# clear of every other pin there.
+# Unless the pins are held, the scan ports move along the north edge to
+# above their chain's ends, clear of every other pin there.
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set north_pins_x {}
 foreach bterm [$block getBTerms] {
@@ -292,17 +293,19 @@ dict for {chain order} $chains {
 
   set first [lindex $order 0]
   set last [lindex $order end]
-  move_scan_pin "scan_in\[$chain\]" [lindex $first 1]
-  move_scan_pin "scan_out\[$chain\]" [lindex $last 1]
+  if {$held_pin_abstract eq ""} {
+    move_scan_pin "scan_in\[$chain\]" [lindex $first 1]
+    move_scan_pin "scan_out\[$chain\]" [lindex $last 1]
+  }
   puts [format "chain %d: %5d flops, %-8s from %s to %s" $chain [llength $order] \
     [expr {$chain == $scan_ring_chain ? "ring_clk" : "core_clk"}] [[lindex $first 0] getName] [[lindex $last 0] getName]]
 }
 close $report
 global_connect
 
-# Every scan input must now be on a chain.
+# Every scan input but the spares' must now be on a chain.
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set net [[$inst findITerm SI] getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
       error "scan flop [$inst getName] was left off the chains"

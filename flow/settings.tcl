@@ -97,6 +97,10 @@ set keepout_row_gap 0.54                    ;# rows and rails end this far from 
 set tap_distance 25.0                       ;# sign-off allows 30 um to a tap
 
 # PINS
+# Release 1.2 keeps release 1.1's pins, so they are taken from its committed
+# abstract, and scan stitching leaves the scan ports there. An empty name
+# places the pins afresh.
+set held_pin_abstract views/kazoo_dbl.lef
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_avoidance 2.0
@@ -134,6 +138,37 @@ set pdn_m9_offset 2.67                     ;# first VDD strap at x = 3.75 um
 set pdn_m6_m7_cut_pitch 0.078
 set pdn_m8_m9_cut_pitch 0.114
 set macro_grid_halo $row_halo             ;# must not reach the rows
+
+# SPARE CELLS
+# Groups stand at the centres of a regular grid over the core, and control
+# groups at the grid points inside the control area east of the keep-out.
+# A centre on a macro, channel or the keep-out moves to the nearest free
+# place within the snap distance, or is dropped.
+set spare_grid_columns 11
+set spare_grid_rows 7
+set spare_snap_distance 9.0                 ;# um, Manhattan
+set spare_group_span 5.0                    ;# um of row a group may take from its place
+set spare_control_area {94.2 44.2 137.4 86.2}
+set spare_vt L
+# Kind, master and count, in placement order. Inputs go to the group's
+# TIELOx1, and the pins in spare_high_pins to its TIEHIx1.
+set spare_group_cells {
+  inv    INVx1       2
+  buf    BUFx4       1
+  nand2  NAND2x1     1
+  nor2   NOR2x1      1
+  and3   AND3x1      1
+  or3    OR3x1       1
+  ao22   AO22x1      1
+  oa21   OA21x2      1
+  xor2   XOR2x1      1
+  sdff   SDFHx1      2
+}
+set spare_control_cells {
+  dffasr DFFASRHQNx1 1
+  sdff   SDFHx1      1
+}
+set spare_high_pins {SETN RESETN}
 
 # PLACEMENT
 set min_routing_layer M2

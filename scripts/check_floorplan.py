@@ -487,9 +487,13 @@ def check_chains(report, design, settings, directions):
         if bad_ends:
             detail += f", ends on synchronizer stage {bad_ends[0]}"
         report.item(f"scan chain {chain}", passed, detail)
-    left = flops - on_chain
-    report.item("scan coverage", not left and flops,
-                f"{len(flops)} scan flops, {len(left)} on no chain" + (f" (first {sorted(left)[0]})" if left else ""))
+    # Spare flops stand off the chains until a fix takes one (Kazoo-DBL
+    # specification, section Spare cells).
+    spares = {name for name in flops if name.startswith("spare_")}
+    left = flops - on_chain - spares
+    report.item("scan coverage", not left and flops - spares,
+                f"{len(flops - spares)} scan flops, {len(left)} on no chain" + (f" (first {sorted(left)[0]})" if left else "")
+                + f"; {len(spares - on_chain)} spare flops off the chains, {len(spares & on_chain)} on them")
 
 
 def main():

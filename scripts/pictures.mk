@@ -12,8 +12,8 @@ PAINT            = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 # The final layout is drawn once it exists, else the placed one.
 PLACEMENT_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/$(FINAL_STAGE).def),$(FINAL_STAGE),3_3_detail_place)
 
-.PHONY: pictures placement-image congestion-image
-pictures: placement-image congestion-image route-image
+.PHONY: pictures placement-image congestion-image spare-image
+pictures: placement-image congestion-image route-image spare-image
 
 # The layout pictures' own rule follows its Tcl script only.
 $(LAYOUT_DIR)/3_3_detail_place.png $(LAYOUT_DIR)/$(FINAL_STAGE).png: scripts/frame_image.py $(PICTURE_SCRIPTS)
@@ -42,3 +42,11 @@ $(PICTURES_DIR)/congestion_5_1_groute.png: $(PICTURES_DIR)/congestion_grid.txt s
 	  -r scripts/congestion_image.py
 
 congestion-image: $(PICTURES_DIR)/congestion_5_1_groute.png
+
+# SPARE CELLS
+# Spare groups boxed over the final layout's cells, macros and keep-out
+$(LAYOUT_DIR)/spares.png: $(call content,$(LAYOUT_DIR)/$(PLACEMENT_STAGE).def) scripts/spare_image.py $(PICTURE_SCRIPTS)
+	$(PAINT) -rd def_file=$(LAYOUT_DIR)/$(PLACEMENT_STAGE).def -rd "lef_files=$(PICTURE_LEFS)" -rd out_file=$@ \
+	  -rd width=$(PICTURE_WIDTH) -r scripts/spare_image.py
+
+spare-image: $(LAYOUT_DIR)/spares.png

@@ -171,6 +171,8 @@ def group_of(component, master_class, clock_instances):
         return "fill"
     if master_class[1:2] in (["WELLTAP"], ["ENDCAP"]) or master_class[0] == "ENDCAP":
         return "taps and end caps"
+    if name.startswith("spare_"):
+        return "spare cells"
     if "." in name:
         unit = name.split(".")[0]
         return "reset synchronizers" if RESET_PATTERN.match(unit) else unit

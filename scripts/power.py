@@ -12,7 +12,7 @@ MIN_ANNOTATED = 0.95
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 UNITS = ["u_stream_in", "u_line_buffer", "u_window", "u_coef_interp", "u_mult_array", "u_noise_ctrl", "u_stream_out",
          "u_regs", "u_cdc", "u_mbist", "u_ring_node", "u_grid_store", "u_line_timing",
-         "clock_tree", "repair", "top_level"]
+         "clock_tree", "repair", "spare", "top_level"]
 CLOCK_CLASSES = {
     "trunk": "trunk buffers, port to the gates",
     "gate": "clock gates",
@@ -392,6 +392,20 @@ def main():
             item(f"{window} ratio", ratio <= limit, f"{ratio:.1f}% of full load, limit {limit:.0f}%")
         else:
             item(f"{window} ratio", False, "no figure to compare")
+
+    # SPARE CELLS
+    # Their inputs are tied, so they should draw leakage and nothing else.
+    for window in WINDOWS:
+        if window not in breakdowns:
+            item(f"{window} spare cells", False, "no breakdown")
+            continue
+        spare = breakdowns[window]["unit", "spare"]
+        total = breakdowns[window]["total", "standard_cells"]["total"]
+        moving = spare["switching"] + spare["internal"]
+        item(f"{window} spare cells", spare["cells"] > 0 and moving <= 1e-6 * max(total, 1e-9),
+             f"{spare['cells']} cells, {1e3 * spare['total']:.2f} uW ({100 * spare['total'] / total:.2f}% of the "
+             f"standard cells): leakage {1e3 * spare['leakage']:.2f} uW, switching and internal "
+             f"{1e3 * moving:.3f} uW")
 
     # BREAKDOWN
     if len(breakdowns) == len(WINDOWS):

@@ -45,11 +45,12 @@ report_parasitic_annotation
 # cells that reach the gates' clock inputs are the trunk. Behind a gate the
 # tree cells and registers are gated. Tree cells that feed registers
 # straight from the trunk, and those registers, are ungated.
+# Spare registers have their clock pins tied low and are left out.
 set block [ord::get_db_block]
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
+  if {![[[$iterm getInst] getMaster] isBlock] && ![string match spare_* [[$iterm getInst] getName]]} {
     dict set clock_pins $iterm 1
   }
 }
@@ -122,7 +123,7 @@ puts "clock network: [array size clock_class] tree cells and gates, [array size 
 
 # CELL GROUPS
 # Units are the top-level instance prefixes. Cells that the tree builder and
-# the timing repair name for themselves are kept apart.
+# the timing repair name for themselves are kept apart, and so are the spares.
 set units {u_stream_in u_line_buffer u_window u_coef_interp u_mult_array u_noise_ctrl u_stream_out
            u_regs u_cdc u_mbist u_ring_node u_grid_store u_line_timing}
 set cells {}
@@ -137,6 +138,8 @@ foreach inst [sta::network_leaf_instances] {
   set prefix [lindex [split $name .] 0]
   if {$prefix in $units} {
     set unit $prefix
+  } elseif {[string match spare_* $name]} {
+    set unit spare
   } elseif {[regexp {^(clkbuf_|clock_leaf|sram_clock)} $name]} {
     set unit clock_tree
   } elseif {[regexp {^(hold|rebuffer|remap|load_slew|input|output|split|wire)[0-9]+$} $name]} {
@@ -182,7 +185,7 @@ proc write_breakdown {window path states_path} {
   puts $states "window $window"
   array set sums {}
   foreach key [concat {{total standard_cells} {vt LVT} {vt SLVT}} \
-                 [lmap unit [concat $units clock_tree repair top_level] {list unit $unit}] \
+                 [lmap unit [concat $units clock_tree repair spare top_level] {list unit $unit}] \
                  [lmap class {trunk gate gated_tree gated_register_pins ungated_tree ungated_register_pins} {list clock $class}]] {
     set sums($key) {0 0.0 0.0 0.0}
   }

@@ -12,8 +12,8 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
 CHECK_SPEF    ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE).spef)
 SCAN_CHAINS   ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: project-checks scan-shift-sim xprop-sim power sram-duty design-targets
-project-checks: scan-shift-sim xprop-sim power sram-duty design-targets
+.PHONY: project-checks scan-shift-sim xprop-sim power sram-duty design-targets spare-report
+project-checks: scan-shift-sim xprop-sim power sram-duty design-targets spare-report
 
 # CELL MODELS
 # The kit models RVT cells only. The same behaviour serves the LVT and SLVT
@@ -105,6 +105,12 @@ sram-duty: $(WORKLOAD_DIR)/activity.log
 design-targets: $(CHECK_DEF) $(CHECK_NETLIST) scripts/check_floorplan.py $(LAYOUT_SETTINGS)
 	@mkdir -p $(SCRIPTS_OUT)
 	$(call report,python3 scripts/design_targets.py $(CHECK_DEF) --netlist $(CHECK_NETLIST),$(SCRIPTS_OUT)/design_targets.txt)
+
+# SPARE CELLS
+# Mix, groups, ties and reach of the spares against the plan (Kazoo-DBL
+# specification, section Spare cells).
+spare-report: $(CHECK_DEF) scripts/spare_report.py $(LAYOUT_SETTINGS)
+	$(call report,python3 scripts/spare_report.py $(CHECK_DEF) --settings $(LAYOUT_SETTINGS),$(LAYOUT_DIR)/spare_report.txt)
 
 # IR DROP MAP
 # Drawn from a sign-off run's drop files and the DEF that the run analysed,

@@ -300,3 +300,12 @@ build = "python3 tests/faults/cell_in_keepout.py"
 command = "make floorplan-check"
 says = "FAIL keep-out cells"
 needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.def"]
+
+# One input of a spare inverter is taken off its group's tie net in the DEF,
+# and its wires are left in place, so the input floats.
+[[fault]]
+name = "spare_input_untied"
+build = "python3 tests/faults/spare_input_untied.py"
+command = "make spare-report"
+says = "FAIL inputs tied"
+needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.def"]
