@@ -744,7 +744,10 @@ ring domain. The fix that design review R3-5 points to, the core holding
 grid writes while a test is requested, takes a gate or two on the grid write
 path and perhaps a register in the core domain.
 
-Every group holds the cells below. A control group holds two more.
+Every group holds the cells below. The control logic's place is not fixed
+by the floorplan (it moved between the layouts of releases 1.1 and 1.2), so
+every group carries the kinds that a fix of a synchronizer, the reset fence
+or a register takes (design review R4-5).
 
 .. list-table:: Spare group
    :header-rows: 1
@@ -772,8 +775,8 @@ Every group holds the cells below. A control group holds two more.
      - General logic, or a synchronous clear
    * - AND
      - AND3x1
-     - 1
-     - As in release 1.1's fix, or an AND2 with one input tied high
+     - 2
+     - Release 1.1's fix, which took two, or the reset of a spare register
    * - OR
      - OR3x1
      - 1
@@ -794,22 +797,22 @@ Every group holds the cells below. A control group holds two more.
      - SDFHx1
      - 2
      - A register, reset through the AND3x1 on its D input
+   * - Flop with asynchronous set and clear
+     - DFFASRHQNx1
+     - 1
+     - A synchronizer or reset stage
    * - Tie cells
      - TIELOx1, TIEHIx1
      - 1 each
      - Hold the group's inputs
-   * - Control group only
-     - DFFASRHQNx1, SDFHx1
-     - 1 each
-     - A synchronizer or reset stage, and a third register
 
 The kit has no 2:1 multiplexer cell and no scan flop with a reset. An AO22x1
 with an INVx1 on the select stands in for the multiplexer. The block's
 registers reset synchronously, so a register with a reset is an SDFHx1
 behind an AND3x1 or NOR2x1, as synthesis builds them. The only flops with an
 asynchronous clear are the first stages of the reset synchronizers
-(DFFASRHQNx1, not scanned), so that master goes to the control groups only,
-for a fix of a synchronizer or of the reset fence.
+(DFFASRHQNx1, not scanned). An AND2 can also be made from the AO22x1 with
+B1 and B2 left tied low, or from the OA21x2 with A2 left tied low.
 
 Drive strengths are those of the control logic. OA21x2 is the smallest OA21
 that the flow may use, since it never uses the kit's xp and x1p cells.
@@ -823,64 +826,34 @@ voltage, so a fix on a path that needs SLVT speed takes a base-layer change.
 Count
 ~~~~~
 
-A standard group is 14 cells, 6.534 um of row, and a control group 16 cells,
-9.288 um. With the grid below there are 48 standard groups and 4 control
-groups.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Groups
-     - Number
-     - Cells
-     - Area (um2)
-   * - Standard
-     - 48
-     - 672
-     - 84.7
-   * - Control
-     - 4
-     - 64
-     - 10.0
-   * - Total
-     - 52
-     - 736
-     - 94.7
-
-With release 1.1's 49,520 placed cells the block would hold 50,256, of which
-the 736 spares are 1.5%. Their 94.7 um2 add 0.27% to the utilization.
+A group is 16 cells of 2.23 um2. The grid below gives 58 groups, so the
+block holds 928 spares of 129.4 um2. With release 1.1's 49,520 placed cells
+they would be 1.8% of 50,448, and they add 0.37% to the utilization.
 
 Placement
 ~~~~~~~~~
 
-Standard groups stand on a regular grid of 11 columns by 7 rows over the
-core, 21.16 um by 21.75 um, each at the centre of its grid square. A centre
-that falls on a macro, a pin channel, the keep-out or a cut row moves to the
+Groups stand on a regular grid of 11 columns by 8 rows over the core,
+21.16 um by 19.04 um, each at the centre of its grid square. A centre that
+falls on a macro, a pin channel, the keep-out or a cut row moves to the
 nearest free site within 9 um (Manhattan). A centre with no free site that
 near is dropped, because the neighbouring groups cover the rows round it.
-In a trial of this rule on the floorplan's rows, 48 of the 77 centres were
-kept, and no sampled site lay more than 21.6 um from a group's place.
-
-Control groups stand at the centres of the four grid squares between the
-standard groups in the area east of the keep-out, x 94.2 to 137.4 um and
-y 44.2 to 86.2 um, where ``u_regs``, ``u_cdc``, the ring node, the BIST
-controller and the reset synchronizers were placed in release 1.1.
+On the floorplan's rows 58 of the 88 centres are kept.
 
 A group's cells stand in two adjacent rows at the group's place, in the
-order of the table. Each cell takes the nearest free site run that holds it,
-never over a tap, in a placement blockage or on a row that the macro halos
-removed. A standard group spans about 3.5 um and a control group about
-5 um.
+order of the table with the DFFASRHQNx1 first, because it is the widest.
+Each cell takes the nearest free site run that holds it, never over a tap,
+in a placement blockage or on a row that the macro halos removed. A group
+spans about 4.5 um.
 
 Distances are measured Manhattan, from a site's lower-left corner to a
-cell's. From every site of every row, outside the macros, the pin channels
-and the keep-out, a spare of each kind of the standard group must lie within
-25 um. The DFFASRHQNx1 of the control groups must lie within 35 um of every
-site in the control area, whose corners are the farthest from the four
-groups. The spare-cell check reads the final DEF and fails on any count,
-group, placement, tie, connected output or distance that differs from this
-section.
+cell's. From every free site of every row, outside the macros, the pin
+channels and the keep-out, a spare of each kind must lie within 25 um. With
+this grid the farthest is 22.6 um, to an SDFHx1 from the west edge of the
+core. A 7-row grid left 0.86 um of that bound to the SDFHx1 and broke it by
+0.6 um for the DFFASRHQNx1. The spare-cell check reads the final DEF and
+fails on any count, group, placement, tie, connected output or distance
+that differs from this section.
 
 The spares are placed by a stage of their own between the power grid and
 global placement, as FIXED and dont_touch, so the placer places the logic
@@ -896,7 +869,7 @@ Connection
   flop is held in neither set nor clear. Inputs held low give every gate a
   known output. The tie nets are dont_touch.
 * Outputs are left unconnected.
-* A spare register's CLK is tied low. On the tree its 108 clock pins would
+* A spare register's CLK is tied low. On the tree its 174 clock pins would
   run at idle, where the trunk and the ungated branches already take
   0.76 mW of the 2.14 mW idle power of release 1.1 (run 007). A
   spare register that a fix takes gets a metal connection from CLK to the
@@ -905,15 +878,25 @@ Connection
 * SE and SI of a spare SDFHx1 are tied low, and no chain includes it. A used
   one joins a chain with metal only: SE goes to the ``scan_en`` net of a
   neighbouring scan flop, and the chain is cut between two neighbouring
-  flops of the same clock, A and B. The spare's SI takes A's QN net and B's
-  SI takes the spare's QN. The chain grows by one flop, and its list is
-  written again. A used DFFASRHQNx1 stays off the chains, as the reset
-  synchronizers do.
+  flops of the same clock leaf, A and B. The spare's SI takes A's QN net,
+  and the spare's QN takes what A's QN drove before, so any hold buffers
+  between A and B stay in front of B (design review R4-6). The link from A
+  to the spare has no buffer, so hold in shift is timed at FF with the 6 ps
+  margin before the fix is released, and the group's BUFx4 or INVx1 pair
+  can delay it. The chain grows by one flop, and its list is written
+  again. A used DFFASRHQNx1 stays off the chains, as the reset synchronizers
+  do.
+* With CLK tied, the timers see no clock at a spare register and time no
+  path through a spare, since every output is open. Equivalence with the
+  RTL compares at the ports and the registers that drive them, which no
+  spare reaches, so the spares drop out of it. The sign-off's equivalence,
+  LVS and register checks were run with the spares in place (section
+  Verification).
 
 Instances are named ``spare_gNN_KIND_I`` (for example ``spare_g03_nand2_0``),
 with ``spare_gNN_tielo`` and ``spare_gNN_tiehi`` for the tie cells and
 ``spare_gNN_low`` and ``spare_gNN_high`` for their nets. Groups are numbered
-over the grid from the south-west, and the control groups follow.
+over the grid from the south-west.
 
 Power
 ~~~~~
@@ -1205,9 +1188,10 @@ After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test.
 
 Release 1.1 changes the RTL once, for the review finding of a torn grid word
-after a reset with ``core_clk`` stopped (Kazoo-DBL design review, R3-1). The
-change is a patch on the frozen RTL, and an ECO brings it into the 1.0
-layout, so ``rtl/`` still holds the RTL of release 1.0.
+after a reset with ``core_clk`` stopped (Kazoo-DBL design review, R3-1).
+That change was made as a patch on the frozen RTL and an ECO on the 1.0
+layout. Release 1.2 folds it into ``rtl/``, from which its new base layout
+is synthesized, and changes no RTL of its own.
 
 Verification
 ------------
@@ -1277,7 +1261,11 @@ model and is selected by ``+test=NAME``.
        a new request with the clock started among its data bytes, after
        which every grid word and the set in use are checked, and a
        ``COMMIT``, ``GRID_WRITE`` and ``STATUS`` read in the first ring cycle
-       after each reset
+       after each reset. In release 1.2, the core held in reset with
+       ``core_clk`` running and again with it stopped, during which every
+       ``COMMIT`` and ``GRID_WRITE`` must be answered ``BUSY`` and
+       ``CONFIGURED`` must not change, and after which a new ``COMMIT``
+       must be answered ``OK`` and the next frame must run on that set
    * - ``wide``
      - One 4,096 x 16 frame at SX = 8 on a full 17 x 13 grid, then a
        64 x 2,056 frame and a 64 x 16 frame after it. Latency of every output

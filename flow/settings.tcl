@@ -140,33 +140,29 @@ set pdn_m8_m9_cut_pitch 0.114
 set macro_grid_halo $row_halo             ;# must not reach the rows
 
 # SPARE CELLS
-# Groups stand at the centres of a regular grid over the core, and control
-# groups at the grid points inside the control area east of the keep-out.
-# A centre on a macro, channel or the keep-out moves to the nearest free
-# place within the snap distance, or is dropped.
+# Groups stand at the centres of a regular grid over the core. A centre on a
+# macro, channel or the keep-out moves to the nearest free place within the
+# snap distance, or is dropped. Every group carries the control kinds,
+# because the control logic's place is not fixed by the floorplan.
 set spare_grid_columns 11
-set spare_grid_rows 7
+set spare_grid_rows 8
 set spare_snap_distance 9.0                 ;# um, Manhattan
 set spare_group_span 5.0                    ;# um of row a group may take from its place
-set spare_control_area {94.2 44.2 137.4 86.2}
 set spare_vt L
 # Kind, master and count, in placement order. Inputs go to the group's
 # TIELOx1, and the pins in spare_high_pins to its TIEHIx1.
 set spare_group_cells {
+  dffasr DFFASRHQNx1 1
   inv    INVx1       2
   buf    BUFx4       1
   nand2  NAND2x1     1
   nor2   NOR2x1      1
-  and3   AND3x1      1
+  and3   AND3x1      2
   or3    OR3x1       1
   ao22   AO22x1      1
   oa21   OA21x2      1
   xor2   XOR2x1      1
   sdff   SDFHx1      2
-}
-set spare_control_cells {
-  dffasr DFFASRHQNx1 1
-  sdff   SDFHx1      1
 }
 set spare_high_pins {SETN RESETN}
 

@@ -166,18 +166,8 @@ set row_pitch [expr {double([$core dy]) / $spare_grid_rows}]
 set points {}
 for {set j 0} {$j < $spare_grid_rows} {incr j} {
   for {set i 0} {$i < $spare_grid_columns} {incr i} {
-    lappend points [list standard [expr {round([$core xMin] + ($i + 0.5) * $column_pitch)}] \
+    lappend points [list [expr {round([$core xMin] + ($i + 0.5) * $column_pitch)}] \
                       [expr {round([$core yMin] + ($j + 0.5) * $row_pitch)}]]
-  }
-}
-lassign $spare_control_area area_x0 area_y0 area_x1 area_y1
-for {set j 1} {$j < $spare_grid_rows} {incr j} {
-  for {set i 1} {$i < $spare_grid_columns} {incr i} {
-    set x [expr {round([$core xMin] + $i * $column_pitch)}]
-    set y [expr {round([$core yMin] + $j * $row_pitch)}]
-    if {$x >= $area_x0 * $dbu && $x <= $area_x1 * $dbu && $y >= $area_y0 * $dbu && $y <= $area_y1 * $dbu} {
-      lappend points [list control $x $y]
-    }
   }
 }
 
@@ -207,15 +197,11 @@ proc group_cells {group kind_list} {
 set group_count 0
 set dropped 0
 set report [open $design_dir/spare_groups.txt w]
-puts $report "# group kind x_um y_um point_x_um point_y_um cells (written by the spare cell stage)"
-foreach point [lsort -index 0 -decreasing $points] {
-  lassign $point group_kind px py
+puts $report "# group x_um y_um point_x_um point_y_um cells (written by the spare cell stage)"
+foreach point $points {
+  lassign $point px py
   set group [format g%02d $group_count]
-  set kinds $spare_group_cells
-  if {$group_kind eq "control"} {
-    lappend kinds {*}$spare_control_cells
-  }
-  set cells [group_cells $group $kinds]
+  set cells [group_cells $group $spare_group_cells]
   set places [find_place $cells $px $py]
   if {$places eq ""} {
     puts [format "spare point %.2f %.2f: no free place within %.1f um, dropped" \
@@ -247,7 +233,7 @@ foreach point [lsort -index 0 -decreasing $points] {
     }
   }
   lassign [lindex $places 0] first_name first_master x y
-  puts $report [format "%s %s %.3f %.3f %.3f %.3f %d" $group $group_kind [expr {double($x) / $dbu}] \
+  puts $report [format "%s %.3f %.3f %.3f %.3f %d" $group [expr {double($x) / $dbu}] \
     [expr {double($y) / $dbu}] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] [llength $places]]
   incr group_count
 }

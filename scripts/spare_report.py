@@ -9,18 +9,14 @@ import numpy
 
 # PLAN
 # Kazoo-DBL specification, section Spare cells.
-STANDARD_GROUP = {"TIELOx1": 1, "TIEHIx1": 1, "INVx1": 2, "BUFx4": 1, "NAND2x1": 1, "NOR2x1": 1, "AND3x1": 1,
-                  "OR3x1": 1, "AO22x1": 1, "OA21x2": 1, "XOR2x1": 1, "SDFHx1": 2}
-CONTROL_EXTRA = {"DFFASRHQNx1": 1, "SDFHx1": 1}
-STANDARD_GROUPS = 4 * 12
-CONTROL_GROUPS = 4
+GROUP = {"TIELOx1": 1, "TIEHIx1": 1, "INVx1": 2, "BUFx4": 1, "NAND2x1": 1, "NOR2x1": 1, "AND3x1": 2,
+         "OR3x1": 1, "AO22x1": 1, "OA21x2": 1, "XOR2x1": 1, "SDFHx1": 2, "DFFASRHQNx1": 1}
+GROUPS = 58
 VT_SUFFIX = "_ASAP7_75t_L"
 TIE_LOW, TIE_HIGH = "TIELOx1", "TIEHIx1"
 TIE_OUTPUTS = {TIE_LOW: "L", TIE_HIGH: "H"}
 HIGH_PINS = {"SETN", "RESETN"}
 DISTANCE_BOUND = 25.0                          # um, Manhattan, every site to the nearest spare of each kind
-CONTROL_AREA = (94.2, 44.2, 137.4, 86.2)       # um
-CONTROL_DISTANCE_BOUND = 35.0                  # um, every site of the control area to the nearest control-only kind
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 MIRRORED = {"N": ("N", "FN"), "FS": ("FS", "S")}   # a cell may stand mirrored about its own axis
 NAME = re.compile(r"^spare_(g\d{2})_(\w+?)(?:_(\d+))?$")
@@ -174,7 +170,7 @@ def read_def(path):
 
 
 # DISTANCES
-def farthest_site(rows, free, spares, area=None):
+def farthest_site(rows, free, spares):
     """Largest Manhattan distance from a free site to the nearest of the spare origins, in dbu, and where.
     Along a row the nearest spare follows from a running minimum each way."""
     worst, where = -1, None
@@ -190,11 +186,6 @@ def farthest_site(rows, free, spares, area=None):
         west = (numpy.minimum.accumulate((start + offset)[::-1]))[::-1] - offset
         distance = numpy.minimum(east, west)
         for low, high in free[y]:
-            if area:
-                if not area[1] <= y <= area[3]:
-                    continue
-                low = max(low, -(-(area[0] - x0) // step))
-                high = min(high, (area[2] - x0) // step + 1)
             if low >= high:
                 continue
             index = low + int(numpy.argmax(distance[low:high]))
@@ -231,10 +222,8 @@ def main():
     spares = {name: component for name, component in components.items() if name.startswith("spare_")}
     by_master = Counter(component["master"] for component in spares.values())
     expected = Counter()
-    for master, count in STANDARD_GROUP.items():
-        expected[master + VT_SUFFIX] += count * (STANDARD_GROUPS + CONTROL_GROUPS)
-    for master, count in CONTROL_EXTRA.items():
-        expected[master + VT_SUFFIX] += count * CONTROL_GROUPS
+    for master, count in GROUP.items():
+        expected[master + VT_SUFFIX] += count * GROUPS
     print()
     print(f"{'master':<28}{'placed':>8}{'plan':>8}")
     for master in sorted(set(by_master) | set(expected)):
@@ -269,8 +258,7 @@ def main():
     print(f"{'group':<7}{'kind':<10}{'x (um)':>9}{'y (um)':>9}{'cells':>7}")
     for group in sorted(groups):
         members = Counter(component["master"].removesuffix(VT_SUFFIX) for component in groups[group].values())
-        control = Counter(STANDARD_GROUP) + Counter(CONTROL_EXTRA)
-        kind = "standard" if members == Counter(STANDARD_GROUP) else "control" if members == control else "other"
+        kind = "full" if members == Counter(GROUP) else "other"
         kinds[kind] += 1
         if kind == "other":
             wrong_groups.append(group)
@@ -279,11 +267,9 @@ def main():
         y = min(point[1] for point in located) if located else 0
         print(f"{group:<7}{kind:<10}{um(x):>9.2f}{um(y):>9.2f}{sum(members.values()):>7}")
     print()
-    report.item("groups", kinds["standard"] == STANDARD_GROUPS and kinds["control"] == CONTROL_GROUPS
-                and not wrong_groups,
-                f"{kinds['standard']} standard and {kinds['control']} control groups, plan {STANDARD_GROUPS} and "
-                f"{CONTROL_GROUPS}" + (f"; {len(wrong_groups)} with another mix (first {wrong_groups[0]})"
-                                       if wrong_groups else ""))
+    report.item("groups", kinds["full"] == GROUPS and not wrong_groups,
+                f"{kinds['full']} groups with the planned mix, plan {GROUPS}"
+                + (f"; {len(wrong_groups)} with another mix (first {wrong_groups[0]})" if wrong_groups else ""))
 
     # PLACEMENT
     # Every row height gets the same site grid, from the westmost row to the eastmost end.
@@ -413,29 +399,25 @@ def main():
         free[y] = spans
     site_count = sum(high - low for spans in free.values() for low, high in spans)
     print(f"free sites: {site_count} in {len(free)} row heights")
-    area = tuple(round(value * units) for value in CONTROL_AREA)
     print()
     print(f"{'kind':<16}{'spares':>8}{'farthest (um)':>15}{'bound (um)':>12}  site")
     too_far = []
-    for base in list(STANDARD_GROUP) + [master for master in CONTROL_EXTRA if master not in STANDARD_GROUP]:
+    for base in GROUP:
         points = [component["location"] for component in spares.values()
                   if component["master"] == base + VT_SUFFIX and component["location"]]
-        control_only = base not in STANDARD_GROUP
-        bound = CONTROL_DISTANCE_BOUND if control_only else DISTANCE_BOUND
+        bound = DISTANCE_BOUND
         if not points:
             too_far.append(f"{base}: none placed")
             print(f"{base:<16}{0:>8}{'-':>15}{bound:>12.1f}")
             continue
-        worst, where = farthest_site(rows, free, points, area if control_only else None)
-        scope = " (control area)" if control_only else ""
+        worst, where = farthest_site(rows, free, points)
         print(f"{base:<16}{len(points):>8}{um(worst):>15.2f}{bound:>12.1f}  "
-              f"({um(where[0]):.2f}, {um(where[1]):.2f}){scope}")
+              f"({um(where[0]):.2f}, {um(where[1]):.2f})")
         if um(worst) > bound:
-            too_far.append(f"{base} {um(worst):.2f} um at ({um(where[0]):.2f}, {um(where[1]):.2f}){scope}")
+            too_far.append(f"{base} {um(worst):.2f} um at ({um(where[0]):.2f}, {um(where[1]):.2f})")
     print()
     report.item("distance", not too_far and site_count > 0,
-                f"every free site within {DISTANCE_BOUND:.0f} um (Manhattan) of a spare of each kind, and every "
-                f"control-area site within {CONTROL_DISTANCE_BOUND:.0f} um of each control-only kind"
+                f"every free site within {DISTANCE_BOUND:.0f} um (Manhattan) of a spare of each kind"
                 if not too_far else f"{len(too_far)} kinds too far, first {too_far[0]}")
 
     print(f"{'FAIL' if report.failed else 'PASS'} spare cells: {report.failed} item(s) failed")
