@@ -15,6 +15,27 @@ recorded in runs/. The power and SRAM duty checks have run on the routed
 netlists named below, and the sign-off IR check on the routed design of
 commit 0bd0ce1.
 
+For release 1.2, the spare-cell plan (Kazoo-DBL specification, section Spare
+cells) was checked against the first routed layout of release 1.2 that
+holds release 1.1's pins (R4-1 to R4-9). That layout was built from commit
+3ff5415 with the spare stage and the held pins not yet committed, and it is
+not recorded in runs/. Its routed netlist has the SHA-256 prefix 830b1d5b,
+and its spare-cell report passes every item. Two fixes were worked through
+the plan by hand: release 1.1's reset fence, taken as if it were made from
+spares on release 1.0's netlist, and the two fixes that R3-5 names. Cell
+places, distances, tie nets, clock leaves and scan neighbours were measured
+on the layout's DEF and netlist. The slack of the paths that the fixes
+touch, and the clock latencies, were read with sta from the layout's
+extracted parasitics in the func mode at SS and FF. The delay of new wires
+and gates was estimated from distance. No edit was made to the layout, and
+no fix was simulated, routed or proved equivalent to the RTL. R4-5 to R4-9
+are faults in the plan. Each came with a proposed fix, and the Fix column
+says what the plan and the flow then changed. R4-1, R4-3 and R4-4 were
+measured again in the same way on the final release 1.2 layout of run 009
+(routed netlist SHA-256 prefix f8824b76), after the groups changed, and for
+R4-3 and R4-4 the spare was also joined to its nets in sta's memory to
+estimate its delay.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -339,8 +360,15 @@ commit 0bd0ce1.
        steps 13, 16 and 17 expect ``BUSY`` and both pending bits after a
        reset, and step 25 makes a ``COMMIT``, a ``GRID_WRITE`` and a
        ``STATUS`` read in the first ring cycle after each reset, which release
-       1.0 answers ``OK``. No run holds the core in reset through a
-       ``COMMIT``
+       1.0 answers ``OK``. Steps 26 and 27 (release 1.2) hold ``core_rst_n``
+       low with ``core_clk`` running, after a ring reset and with a set
+       committed, and again with ``core_clk`` stopped as the port falls and
+       rises. Every ``COMMIT`` and ``GRID_WRITE`` made meanwhile is answered
+       ``BUSY``, ``STATUS`` shows both pending bits and ``CONFIGURED``
+       unchanged, and once the pending bits fall a ``COMMIT`` is answered
+       ``OK`` and the next frame runs on that set and on the grid without
+       the refused word. On the release 1.0 crossing step 26 fails at the
+       ports, with the ``COMMIT`` answered ``OK``
    * - R3-5
      - A ``BIST_START`` that the core has taken before a ring reset, while a
        frame is in flight, starts only when that frame has ended. The
@@ -389,3 +417,179 @@ commit 0bd0ce1.
        ``core_clk``, over the ring's armed flag and both stages of its
        synchronizer
      - The assertion runs in every testbench run of release 1.1
+   * - R4-1
+     - Release 1.1's reset fence made from spares, as if the base were
+       release 1.0's netlist: two AND3 gates in the ring domain, each taking
+       a pending term and the QN nets of ``u_cdc.core_probes_due[0]`` and
+       ``[1]``, and driving that term's loads. Measured on the release 1.2
+       layout of run 009, the probe flops stand at (156.87, 122.04) and
+       (157.03, 121.77) um, the commit and grid pending terms
+       (``u_cdc._1013_`` and ``u_cdc._1463_``) at (156.87, 124.20) and
+       (156.92, 124.47), and their loads in ``u_regs`` and the ring node up
+       to (153.31, 138.24)
+     - none
+     - Metal only, with cells of the plan. Group g49 holds both gates, since
+       every group now has two AND3x1 (R4-7). The commit gate takes
+       ``spare_g49_and3_1`` (farthest pin 8.4 um) and the grid gate
+       ``spare_g49_and3_0`` (farthest pin 20.1 um, the ring node's load).
+       Each used input is cut from ``spare_g49_low`` and joined to its net,
+       and the loads move to the new output. Measured on the pending paths:
+       +4,482.5 ps of setup slack at SS (5,000 ps period) and +54.6 ps of
+       hold at FF. A gate and up to 20 um of wire add an estimated 60 to
+       100 ps
+     - By hand on the layout's DEF and netlist, slack from sta. Not edited,
+       routed or proved
+   * - R4-2
+     - R3-5, first fix: software waits for ``BIST_DONE`` before it loads the
+       grid after a ring reset that may have cut a ``BIST_START``
+     - none
+     - No cell, no metal and no base-layer change. It is a change to the
+       Kazoo-DBL interface, section Resets, and leaves R3-5 to software
+     - Nothing to lay out. No run covers the rule
+   * - R4-3
+     - R3-5, second fix: the core holds grid writes while a test is
+       requested. ``requested`` in the BIST controller rises two core edges
+       after the take and falls at the edge at which ``bist_select`` rises,
+       so a write that waits for both, where it now waits for
+       ``bist_select`` alone, lands after the test. The RTL change is a new
+       input of the grid store from ``u_mbist.requested``, and write_fire
+       gains ``& ~bist_requested``. No register is needed. ``GRID_WRITE``
+       is then answered ``BUSY`` until the frame in flight has ended and the
+       test has run, which the interface must state
+     - none
+     - Metal only, one cell. Measured on the release 1.2 layout of run 009.
+       The write-fire AND3 ``u_grid_store._1045_`` (162.43, 105.30) takes
+       ``~bist_select`` on C (net ``net2306``, from the inverter
+       ``rebuffer2306`` beside it). ``spare_g44_oa21_0`` (161.95, 107.19)
+       ANDs that net (A1) with the QN of ``u_mbist.requested`` (B, net
+       ``u_mbist._042_``, flop at 145.85, 108.27), with A2 left tied low,
+       and its Y drives ``_1045_/C``. It is 2.4 um from the AND3 and
+       17.2 um from the flop. Measured at SS: the worst path through
+       ``_1045_`` has +247.2 ps, its latest input (A, from the core reset)
+       arrives at 551.7 ps, and the QN of ``requested`` at 304.4 ps. With
+       the OA21x2 joined in sta's memory, the new input is estimated to
+       reach C at 336.0 ps, and the wire from the flop to add 10 to 20 ps,
+       so the worst path does not change. The worst setup path of
+       ``requested`` itself goes from +209.8 ps to an estimated +205.4 ps
+       with the pin joined, before the wire's load. Hold through ``_1045_``
+       is +29.7 ps at FF, by way of B. Unlike on the first layout, the new
+       input is the shorter path: joined in memory, it is estimated at
+       +23.1 ps of hold, and its wire can only add to that. The RTL must name ``requested`` rather
+       than ``sof_hold``, so that the gates match it without an invariant
+       between ``bist_running`` and ``bist_select``
+     - By hand, slack from sta, with the new cell joined only in sta's
+       memory and no wire on its input from the flop. The fix was not
+       written, simulated or laid out, and R3-5 still has no test
+   * - R4-4
+     - A spare register for a core-domain fix beside the grid store, worked
+       on ``spare_g44_sdff_0`` (162.32, 107.19), in the group that R4-3
+       uses, although R4-3 needs none: its clock, scan and reset
+     - none
+     - Metal only. Measured on the release 1.2 layout of run 009. Clock: CLK
+       is cut from the tie and joined to the ungated leaf
+       ``clknet_leaf_59_core_clk`` (13 sinks), whose nearest sink,
+       ``u_grid_store.write_taken``, is 2.2 um away (118.2 to 136.1 ps of
+       latency at FF). The new pin is estimated to move that leaf by 1 to
+       2 ps. Scan: the chain neighbours of ``write_taken`` are on a gated
+       clock of ``u_coef_interp``, so
+       chain 2 is cut between ``u_grid_store.read_any_d`` (A, 18.4 um away)
+       and ``u_grid_store.compare_d1`` (B, 17.9 um), positions 614 and 615,
+       both on leaf 59. SE joins ``net2786``, their scan enable. B's SI is
+       fed straight from A's QN, with +15.4 ps of hold at FF in the func
+       and shift modes alike. Taking the spare's clock at the latency of
+       ``write_taken``, the link from A to the spare is estimated at
+       +16 ps and the link from the spare to B at +22 ps, both above the
+       6 ps margin before any wire delay, which only adds to them. Reset: a
+       register whose D comes only from reset registers clears itself on
+       the first edge in reset. Otherwise D goes through one of the group's
+       AND3x1 with the core reset net, since the SDFHx1 has no reset pin.
+       That net (``net2310``, active low) has a load 1.6 um from
+       ``spare_g44_and3_0``. The group's own DFFASRHQNx1 is 2.6 um away,
+       where the first layout had none nearer than 63.1 um (R4-5). The
+       nearest DFFASRHQNx1 to every stage of ``u_core_rst_sync`` and
+       ``u_ring_rst_sync`` is ``spare_g48_dffasr_0``, 10.3 to 15.1 um away,
+       and to every stage of the two crossing synchronizers it is 10.2 to
+       12.5 um
+     - By hand on the layout, hold from sta at FF, with the spare joined
+       only in sta's memory. The wire and the spare's own clock latency
+       were estimated, not extracted
+   * - R4-5
+     - The control groups stand where release 1.1 placed the control logic
+       (x 94.2 to 137.4 um, y 44.2 to 86.2 um). In the 1.2 layout the placer
+       put that logic north-east of there. The median places of the cells
+       are (158.3, 135.3) um for ``u_regs``, (154.4, 146.9) for the ring
+       node, (154.9, 109.1) for the BIST controller and (140.5, 128.8) and
+       (140.5, 144.7) for the two reset synchronizers, and their median
+       distances to the nearest control group are 97.5, 103.8, 68.6, 73.6
+       and 89.9 um (88.7 um for ``u_cdc``). The DFFASRHQNx1, which only
+       control groups hold, is 69.0 um or more from every stage of the
+       reset synchronizers, so a synchronizer or fence fix has no usable
+       asynchronous flop, and the control groups' extra cells serve no
+       control logic. The spare-cell report passes, because it measures the
+       control-only kinds over the fixed area and not from the control
+       units. A build of the same tree before the pins were held placed the
+       control logic the same way. R4-1, R4-3 and R4-4 took standard groups
+       instead, and every control cell lies within 21.3 um of a standard
+       group's place
+     - serious
+     - Proposed: take the control group places from the 1.2 netlist's own
+       placement, or hold the control logic in a region. Done otherwise:
+       the control groups are gone, and every group carries a
+       DFFASRHQNx1, a second AND3x1 and the other kinds, so the spare-cell
+       report measures every kind from every free site (Kazoo-DBL
+       specification, section Spare cells). The grid went from 7 to 8 rows
+       to keep the 25 um bound with the larger groups
+     - Measured on the layout's DEF
+   * - R4-6
+     - The stitch rule connects A's QN to the spare's SI and the spare's QN
+       to B's SI. In the 1.2 layout 3,381 of the 8,637 chain SI pins are
+       fed through hold buffers, and the rule drops them from the link that
+       needed them. Beside R4-4, ``write_taken`` (on leaf 63, clock at
+       110.0 to 127.0 ps at FF) feeds ``u_mbist.bist_addr[7]`` (gated
+       branch, 132.5 to 154.3 ps) through four hold buffers of 55.1 ps in
+       all, with +33.1 ps of hold. A spare on leaf 63 stitched ahead of
+       that flop by the rule would miss hold by an estimated 22 ps, so the
+       chain could fail in shift after the metal fix
+     - serious
+     - Proposed: put the spare ahead of any hold buffers (the first
+       buffer's input moves to the spare's QN), take A and B on the spare's
+       own clock leaf where the chain allows, as R4-4 does, and time hold in
+       shift at FF with the 6 ps margin before the fix is released. Done in
+       the plan's stitch rule, as proposed
+     - Slack and latencies measured with sta in the func mode at FF, where
+       the scan paths are timed as well. Our shift-mode run did not
+       propagate the clock past the clock gates, so no shift-mode figure
+       was taken, and no stitched path was timed
+   * - R4-7
+     - Section Mix gives the AND3x1 "as in release 1.1's fix", but that fix
+       takes two AND3 gates and a group holds one. The same cell is also
+       the reset of a spare register
+     - minor
+     - Proposed: state the AND2 forms that the tie already gives (AO22x1
+       with B1 and B2 low, OA21x2 with A2 low), as R4-1 used them, or add a
+       second AND3x1 to the groups near the control logic. Done both, with
+       the second AND3x1 in every group
+     - By hand
+   * - R4-8
+     - Section Placement says that no sampled site lay more than 21.6 um
+       from a group's place. Over every one of the 1,319,650 free sites of
+       the 1.2 layout the worst is 22.19 um, at (1.08, 44.82), and to the
+       farthest standard kind, SDFHx1, 24.14 um, so the 25 um bound holds
+       with 0.86 um to spare. Section Connection counts 108 spare clock
+       pins, and there are 112 (108 SDFHx1 and 4 DFFASRHQNx1)
+     - minor
+     - Proposed: give the figure measured over every site with its margin,
+       and correct the count. Done for the new grid: the farthest kind is
+       22.6 um away, and the spare registers have 174 clock pins
+     - Measured on the layout's DEF, from each free site's lower-left
+       corner to the nearest cell of each kind, and the same figures read
+       in the spare-cell report
+   * - R4-9
+     - The plan does not say how the timing checks and the equivalence of
+       the placed and routed netlists with the RTL treat the 112 spare
+       registers, which have no clock and are not in the RTL
+     - minor
+     - Proposed: state it in section Connection, and see it in the first
+       sign-off of release 1.2. Done in the plan. The sign-off's equiv,
+       lvs and rtl checks run with the spares in place
+     - Found by reasoning. Neither check was run on the layout

@@ -10,8 +10,7 @@ MACRO_FILL = (222, 230, 240)
 MACRO_EDGE = (30, 50, 90)
 KEEPOUT_COLOUR = (200, 0, 0)
 CHANNEL_COLOUR = (80, 80, 80)
-GROUP_COLOURS = {"standard": (0, 70, 200), "control": (200, 0, 160)}
-CONTROL_MASTER = "DFFASRHQNx1"
+GROUP_COLOUR = (200, 0, 160)
 GROUP_NAME = re.compile(r"^spare_(g\d+)_")
 PAD = 1.2                                      # um drawn round a group's cells
 
@@ -125,9 +124,8 @@ def draw(design, masters, def_path, out_path, width):
             continue
         match = GROUP_NAME.match(component["name"])
         if match:
-            group = groups.setdefault(match.group(1), {"boxes": [], "control": False})
+            group = groups.setdefault(match.group(1), {"boxes": []})
             group["boxes"].append(box)
-            group["control"] = group["control"] or component["master"].startswith(CONTROL_MASTER)
         elif not component["master"].startswith(("FILLER", "TAPCELL", "DECAP")):
             cells.append(box)
     if not groups:
@@ -163,13 +161,12 @@ def draw(design, masters, def_path, out_path, width):
     picture.outline(die.left, die.top, die.width, die.height, (0, 0, 0), 1)
 
     # Spare groups, each boxed and named
-    counts = {"standard": 0, "control": 0}
     spare_cells = 0
+    sizes = set()
     for name, group in sorted(groups.items()):
-        kind = "control" if group["control"] else "standard"
-        counts[kind] += 1
         spare_cells += len(group["boxes"])
-        colour = GROUP_COLOURS[kind]
+        sizes.add(len(group["boxes"]))
+        colour = GROUP_COLOUR
         for box in group["boxes"]:
             picture.fill(*die.rect(*box), colour)
         x0 = min(box[0] for box in group["boxes"]) - PAD
@@ -191,11 +188,11 @@ def draw(design, masters, def_path, out_path, width):
     x = die.left + die.width + margin
     y = title_height + 14
     picture.text(x, y, "Spare groups", 17, bold=True)
-    for kind, label in (("standard", "standard group, 14 cells"), ("control", "control group, 16 cells")):
-        y += 30
-        picture.outline(x, y - 15, 20, 18, GROUP_COLOURS[kind], 3)
-        picture.text(x + 30, y, label, 15)
-        picture.text(x + legend_width - 12, y, f"{counts[kind]}", 15, align="right")
+    y += 30
+    size_text = "/".join(str(size) for size in sorted(sizes))
+    picture.outline(x, y - 15, 20, 18, GROUP_COLOUR, 3)
+    picture.text(x + 30, y, f"group of {size_text} cells", 15)
+    picture.text(x + legend_width - 12, y, f"{len(groups)}", 15, align="right")
     y += 44
     picture.text(x, y, "Outlines", 17, bold=True)
     y += 34
