@@ -37,7 +37,8 @@ across a ring reset (Kazoo-DBL interface, section Resets). In scan shift both po
 
 Boundary timing is counted from the mean clock arrival at the block's port
 registers. That arrival is the reference to balance against at the top. The
-clock insertion delays of run 005, from the clock port to the registers, are:
+clock insertion delays of release 1.2 (run 009), from the clock port to the
+registers, are:
 
 .. list-table::
    :header-rows: 1
@@ -49,22 +50,26 @@ clock insertion delays of run 005, from the clock port to the registers, are:
      - Earliest to latest register
    * - ``core_clk``
      - SS
-     - 217.6 ps
-     - 200.6 to 275.7 ps
+     - 224.5 ps
+     - 185.5 to 261.2 ps
    * - ``core_clk``
      - FF
-     - 127.7 ps
-     - 117.0 to 157.7 ps
+     - 131.6 ps
+     - 106.1 to 153.2 ps
    * - ``ring_clk``
      - SS
-     - 165.5 ps
-     - 150.3 to 195.6 ps
+     - 126.9 ps
+     - 115.4 to 153.4 ps
    * - ``ring_clk``
      - FF
-     - 98.7 ps
-     - 88.5 to 115.1 ps
+     - 73.9 ps
+     - 66.8 to 88.7 ps
 
-The block's hold slack at FF is +8.5 ps in every mode (run 005). Flat
+These differ from release 1.1's (``core_clk`` 217.6 ps and ``ring_clk``
+165.5 ps at SS), because the clock tree was built again, so the chip must
+balance its clocks to the new reference arrivals.
+
+The block's hold slack at FF is +9.5 ps in every mode (run 009). Flat
 timing of two copies has read hold 4 to 6 ps worse inside a block than the
 block alone, so the chip should keep its own clock skew between the two
 copies' ports within that margin.
@@ -240,7 +245,7 @@ Test
 
 * Scan has 8 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
   ``core_clk``, with 1,148 or 1,149 flops, and chain 7 is on ``ring_clk`` with
-  595 flops (run 005). ASAP7's scan flop has only an inverted
+  595 flops (run 009). The spare registers are on no chain. ASAP7's scan flop has only an inverted
   output, so a chain may invert between its ends. The flop order is written
   by the layout flow with each build.
 * The two copies' chains can run side by side (16 tester channels) or be
@@ -266,9 +271,10 @@ Power and IR
 ------------
 
 The block's static drop is at most 2.4% a rail at the workload's power, which
-is 3% at 1.25 times full-load power. Run 005 measured 1.48% on VDD and
-2.06% on VSS at the workload's power, and 1.85% and
-2.57% at 1.25 times full load. Static drop adds along the supply
+is 3% at 1.25 times full-load power. For release 1.1, run 005 measured
+1.48% on VDD and 2.06% on VSS at the workload's power, and 1.85% and 2.57%
+at 1.25 times full load. Release 1.2 has the same grid and bumps, and its
+figures are given by its sign-off (run 009). Static drop adds along the supply
 path, so the chip's drop from its supply to the block's bumps comes on top,
 and the chip budgets its own share against the total.
 
@@ -302,10 +308,20 @@ IR analysis is run again with the real bump positions.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database of release
-1.1 into ``build/kazoo_dbl_eco1/views``, and reads each one back. The LEF abstract and the
-two Liberty models are also kept in the repository under ``views/`` (run
-005), and the sign-off holds them equal to the ones just built.
+``make views`` builds the hand-off views from the routed database into
+``build/kazoo_dbl/views``, and reads each one back. The LEF abstract and the
+two Liberty models are also kept in the repository under ``views/``, and the
+sign-off holds them equal to the ones just built.
+
+Release 1.2 is a new base layout of release 1.1's function with spare cells
+(Kazoo-DBL specification, section Spare cells). Nothing changes at the pins:
+the ports, pin shapes, pin order and outline are release 1.1's, and the
+sign-off holds the new LEF abstract equal to release 1.1's. The Liberty
+models, the netlists, the SPEF and the GDS are new, and the chip's flat
+timing and IR analysis take them in place of release 1.1's. The clock
+insertion delays (section Clocks) moved with the new clock tree.
+The function at the ports is release 1.1's, and 928 spare cells inside the
+block are there for a later metal fix.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +352,7 @@ two Liberty models are also kept in the repository under ``views/`` (run
        are written against the measured reference arrival, so each file must
        be read with ``sdc_corner`` set to ``SS`` or ``FF``
 
-The models agree with the block's own timing within 2.6 ps on input setup
-and hold, clock-to-output and clock insertion (run 005, ``compare.txt`` in
+The models agree with the block's own timing within 2.9 ps on input setup
+and hold, clock-to-output and clock insertion (run 009, ``compare.txt`` in
 the views folder). They leave out the clock-crossing limits that the SDC
 sets with ``-to``, so the crossings are judged in flat timing only.

@@ -108,11 +108,15 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # HAND-OFF VIEWS
-# The abstract must equal release 1.1's, so that the chip takes the new base
-# at the same pins and outline.
+# The abstract equals release 1.1's, so the chip takes the new base at the
+# same pins and outline. The models are release 1.2's.
 [[rebuilt]]
 committed = "views/kazoo_dbl.lef"
 built = "build/kazoo_dbl/views/kazoo_dbl.lef"
+
+[[rebuilt]]
+committed = "views/kazoo_dbl_*.lib"
+built = "build/kazoo_dbl/views/kazoo_dbl_*.lib"
 
 # SCAN
 [[inserted]]
