@@ -107,3 +107,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,528
      - 008_release.rst
+   * - 009
+     - a476861
+     - Release 1.2: new base with 928 spare cells; whole sign-off with --record and --release (SIGNOFF PASS), views
+     - +33.4 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0 at global route
+     - 0
+     - 7,651
+     - 009_release.rst
