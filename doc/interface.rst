@@ -678,8 +678,8 @@ First access after a reset:
   ``s_axis_tready`` rises at most 7 ``ring_clk`` periods plus 4 ``core_clk``
   periods after ``core_rst_n`` rises, which is 38.6 ns at 5 ns and 909 ps.
   The pixel is then transferred, and dropped unless it carries ``TUSER``.
-  ``test=resets`` asserts this bound and measured 34.0 to 37.8 ns over 7
-  resets.
+  ``test=resets`` asserts this bound and measured 34.0 to 37.8 ns over 8
+  resets (run 010).
 * Ring. A frame may start in the first cycle after the reset, with its byte
   0 sampled at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises,
   provided that ``ring_in_valid`` was low in the cycle before. The rest of a

@@ -1199,8 +1199,10 @@ Verification
 The reference model implements the arithmetic and the stream rules of the
 Kazoo-DBL interface bit for bit, and its own test (``python3
 model/test_model.py``) checks the interpolation at every spacing against
-exact bilinear values. The top-level testbench is self-checking against the
-model and is selected by ``+test=NAME``.
+exact bilinear values. It also checks that a ``COMMIT`` answered ``BUSY``
+leaves ``CONFIGURED`` as it was, at 0 and at 1, for every refusal that the
+model makes. The top-level testbench is self-checking against the model and
+is selected by ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -1256,7 +1258,7 @@ model and is selected by ``+test=NAME``.
        must reach the ring after a following ring reset, without ``LOST``.
        The bound from the rise of ``core_rst_n`` to the rise of
        ``s_axis_tready`` (Kazoo-DBL interface, section Resets) is asserted
-       on 7 resets. In release 1.1, grid and commit requests stopped with
+       on 8 resets. In release 1.1, grid and commit requests stopped with
        ``core_clk`` in each stage of the crossing, a ring or core reset, and
        a new request with the clock started among its data bytes, after
        which every grid word and the set in use are checked, and a
@@ -1265,7 +1267,11 @@ model and is selected by ``+test=NAME``.
        ``core_clk`` running and again with it stopped, during which every
        ``COMMIT`` and ``GRID_WRITE`` must be answered ``BUSY`` and
        ``CONFIGURED`` must not change, and after which a new ``COMMIT``
-       must be answered ``OK`` and the next frame must run on that set
+       must be answered ``OK`` and the next frame must run on that set. The
+       bound on ``s_axis_tready`` is asserted where the core is let go with
+       a set committed and ``core_clk`` running. The interface gives none
+       for the other two releases, with ``CONFIGURED`` at 0 and with
+       ``core_clk`` stopped
    * - ``wide``
      - One 4,096 x 16 frame at SX = 8 on a full 17 x 13 grid, then a
        64 x 2,056 frame and a 64 x 16 frame after it. Latency of every output

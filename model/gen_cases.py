@@ -149,8 +149,13 @@ class Case:
         self.core_held = True
         self.fence = "up"
 
-    def let_go_core_reset(self, phase=100):
-        self.op(OP_CORE_RESET_PORT, 1 << 8 | (phase & 0xFF))
+    def let_go_core_reset(self, phase=100, bound_ready=False):
+        # bound_ready as in reset(), at bit 43 of the same word
+        configured = self.registers.status & model.STATUS_CONFIGURED
+        if bound_ready and not (self.core_running and configured):
+            raise ValueError(f"{self.name} step {self.step_count}: no bound on s_axis_tready "
+                             "without core_clk running and a set committed")
+        self.op(OP_CORE_RESET_PORT, int(bound_ready) << 43 | 1 << 8 | (phase & 0xFF))
         self.core_held = False
         self.fence = "unknown" if self.core_running else "up"
 
@@ -1281,7 +1286,8 @@ def case_resets():
     # and the frame waits for a COMMIT made after the release. Then with a set committed,
     # which the core receives again after the release. The set offered during the hold
     # differs in every field from the one that the next frame must use, and that frame reads
-    # the node of the refused grid word.
+    # the node of the refused grid word. The time to s_axis_tready is bounded on the second
+    # release only, since at the first CONFIGURED is 0 and the interface gives no bound then.
     configured = model.STATUS_CONFIGURED
 
     def differs(first, second):
@@ -1371,7 +1377,7 @@ def case_resets():
     resent = case.frame(telling_frame(kept, (offered,), refused), gate=True)
     case.release()
     case.ring_idle(20)
-    case.let_go_core_reset(phase=40)
+    case.let_go_core_reset(phase=40, bound_ready=True)
     case.wait_probes()
     case.read(model.REG_STATUS)
     case.wait_out(resent["last_out"])
@@ -1383,7 +1389,8 @@ def case_resets():
 
     # 23. The same with core_clk stopped as the port falls. The clock runs for a while with the
     # port low and stops again before it rises, and the fence holds until the clock starts and
-    # the core has left reset.
+    # the core has left reset. The interface bounds s_axis_tready only from a release with both
+    # clocks running, so this release has no bound.
     case.step()
     kept = case.committed
     case.op(OP_CLOCK_STOP)

@@ -538,6 +538,57 @@ def ring_node_responses():
 
 
 @test
+def refused_commit_keeps_configured():
+    commit = model.encode_reg_write(0, model.REG_CONTROL, model.CONTROL_COMMIT)
+    commit_and_test = model.encode_reg_write(0, model.REG_CONTROL,
+                                             model.CONTROL_COMMIT | model.CONTROL_BIST_START)
+    # The fence stands for a reset of either domain and for a core held in reset
+    refusals = (
+        ("COMMIT pending", model.STATUS_COMMIT_PENDING, False),
+        ("COMMIT and GRID_WRITE pending", model.STATUS_COMMIT_PENDING | model.STATUS_GRID_PENDING,
+         False),
+        ("reset fence", 0, True),
+        ("reset fence and COMMIT pending", model.STATUS_COMMIT_PENDING, True),
+    )
+    controls = (
+        ("COMMIT", commit, 0),
+        ("COMMIT with BIST_START", commit_and_test, 0),
+        ("COMMIT with BIST_START, test pending", commit_and_test, model.STATUS_BIST_PENDING),
+    )
+    count = 0
+    for configured in (False, True):
+        for refusal, pending, fenced in refusals:
+            for control, frame, test_pending in controls:
+                name = f"CONFIGURED {int(configured)}, {refusal}, {control}"
+                registers = model.RegisterFile()
+                if configured:
+                    returned = model.ring_node(commit, registers)
+                    expect(returned[5] == model.RESP_OK, f"{name}: first COMMIT refused")
+                registers.status |= pending | test_pending
+                registers.fenced = fenced
+                status = registers.status
+                shown = registers.read(model.REG_STATUS)[0] & model.STATUS_CONFIGURED
+                actions = len(registers.actions)
+
+                returned = model.ring_node(frame, registers)
+                expect(returned[5] == model.RESP_BUSY, f"{name}: answered {returned[5]:#x}")
+                expect(("commit",) not in registers.actions[actions:], f"{name}: COMMIT taken")
+                expect(registers.status == status,
+                       f"{name}: status {status:#06x} became {registers.status:#06x}")
+                expect(registers.read(model.REG_STATUS)[0] & model.STATUS_CONFIGURED == shown,
+                       f"{name}: CONFIGURED read changed")
+                count += 1
+
+                # Once the refusal ends the same COMMIT sets CONFIGURED
+                registers.status &= ~(pending | test_pending)
+                registers.fenced = False
+                model.ring_node(commit, registers)
+                expect(registers.status & model.STATUS_CONFIGURED,
+                       f"{name}: CONFIGURED not set by the COMMIT after the refusal")
+    return f"{count} refused COMMITs, from CONFIGURED 0 and 1"
+
+
+@test
 def status_write_one_to_clear():
     registers = model.RegisterFile()
     registers.status = model.ERR_SHORT_LINE | model.ERR_EARLY_SOF | model.STATUS_CONFIGURED | 0xE0C0

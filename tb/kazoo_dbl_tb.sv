@@ -661,12 +661,16 @@ module kazoo_dbl_tb;
 
   // Holds core_rst_n at a level across script words. With core_clk running the port changes
   // between edges, as in apply_reset; with the clock stopped it changes at once.
-  task automatic set_core_reset_port(input bit level, input int phase);
+  task automatic set_core_reset_port(input bit level, input int phase, input bit bound_ready);
     if (core_clock_run) begin
       @(posedge core_clk);
       #((core_high_ns + core_low_ns) * phase / 256.0);
     end
     core_rst_n = level;
+    if (level && bound_ready) begin
+      ready_rise_ns = $realtime;
+      ready_watch = 1'b1;
+    end
   endtask
 
   // Waits a nanosecond so that the sequencer has cleared the arming flags
@@ -706,8 +710,9 @@ module kazoo_dbl_tb;
   end
 
   // READY AFTER A CORE RESET
-  // Timed from the rise of core_rst_n to the rise of s_axis_tready, for the resets that the
-  // script marks as meeting the interface's conditions (configured, both clocks running).
+  // Timed from the rise of core_rst_n to the rise of s_axis_tready, for the resets and held
+  // resets that the script marks as meeting the interface's conditions (configured, both
+  // clocks running).
   always @(posedge s_axis_tready) begin
     real delay_ns;
     if (running && ready_watch && !failed && !passed) begin
@@ -1077,7 +1082,7 @@ module kazoo_dbl_tb;
           end
         end
         OP_CORE_RESET_PORT: begin
-          set_core_reset_port(argument[8], int'(argument[7:0]));
+          set_core_reset_port(argument[8], int'(argument[7:0]), argument[43]);
         end
         OP_RESET_WAIT: begin
           wait ((!arm_pending && !reset_busy && !clock_arm_pending) || failed);

@@ -158,9 +158,15 @@ where they arise:
   verification section, and equivalence could not prove any of them.
 - Steps 22 to 24 of `test=resets` pass on the 1.0 RTL at the ports, since a
   zero-delay simulation never shows a torn set; only the crossing
-  assertions catch 1.0 there. The bound on the time to `s_axis_tready` is
-  not asserted on the resets of steps 26 and 27, and the model's handling
-  of `CONFIGURED` on a refused `COMMIT` is checked by the cases only.
+  assertions catch 1.0 there. Of the three releases of a held core reset in
+  steps 26 and 27, the bound on the time to `s_axis_tready` is asserted on
+  one. The interface gives no bound for a release with `CONFIGURED` at 0
+  (the first of step 26) or with `core_clk` stopped (step 27), so neither
+  is asserted. The testbench fails a pulsed core reset that begins before
+  `s_axis_tready` has risen from the last bounded release, but not a held
+  one, and the case generator checks the clock and `CONFIGURED` before it
+  marks a release as bounded, but not the 15 quiet `ring_clk` cycles that
+  the interface also asks for (step 26 meets them).
 - The keep-out takes the chip's sensor cell, but the block gives no pins or
   tracks for its supply and signals; that needs agreement with the chip team
   and a new layout run (Kazoo-DBL integration notes, section Floorplan).
