@@ -117,3 +117,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,651
      - 009_release.rst
+   * - 010
+     - 6332af3
+     - Whole sign-off with --record after the reset-bound and CONFIGURED tests (SIGNOFF PASS), views; layout equal to 009
+     - +33.4 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0 at global route
+     - 0
+     - 7,651
+     - 010_signoff.rst

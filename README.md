@@ -27,6 +27,14 @@ checks passed every item on the routed netlist, and the views and
 `runs/signoff.csv` were built equal to the committed ones.
 `signoff/pending` is empty. The runs are recorded in `runs/`.
 
+Commit 6332af3 came after the release. It asserts the bound on
+`s_axis_tready` after a held core reset and adds a model test of
+`CONFIGURED` on a refused `COMMIT`, and changes no design, constraint or
+flow file. Its sign-off (run 010: `make signoff SIGNOFF_FLAGS=--record` and
+`make views` in a clean checkout) gave SIGNOFF PASS with 30 checks passed,
+a routed layout byte-identical to run 009's, and the recorded figures and
+views unchanged. `signoff run --release` was not run on it.
+
 ## Release 1.2
 
 Release 1.2 is a new base layout of release 1.1's function, with spare
