@@ -413,8 +413,9 @@ class Case:
     # PIXEL STREAM
 
     def frame(self, pixels, cfg=None, gate=False, idle=0, idle_first=0, stall=0, latency=True,
-              marks=None, kept=False, short=None):
-        # short=(y, length): line y ends with TLAST on pixel length - 1 and is filled
+              marks=None, kept=False, short=None, hold_after_first=False):
+        # short=(y, length): line y ends with TLAST on pixel length - 1 and is filled.
+        # hold_after_first gates the second beat as well, so the frame is in flight and held.
         cfg = cfg or self.committed
         height, width = len(pixels), len(pixels[0])
         if short:
@@ -438,8 +439,9 @@ class Case:
                     marker = marks["in_first"]
                 if y == height - 1 and x == width - 1 and "in_last" in marks:
                     marker = marks["in_last"]
-                self.beats.append(self.beat(pixel, first, x == length - 1, gate and first,
-                                            marker, frame_id, wait, kept))
+                gated = (gate and first) or (hold_after_first and y == 0 and x == 1)
+                self.beats.append(self.beat(pixel, first, x == length - 1, gated, marker,
+                                            frame_id, wait, kept))
         rows, columns = model.nodes_needed(width, height, cfg.sx, cfg.sy)
         for row in range(rows):
             for column in range(columns):
@@ -1415,6 +1417,225 @@ def case_resets():
     info = case.frame(telling_frame(after, (kept, offered), refused), gate=True)
     case.release()
     case.wait_out(info["last_out"])
+
+    # 28. A BIST_START taken by the core while a frame is held after its first pixel, then a
+    # ring reset (Kazoo-DBL design review, R3-5). The reset clears BIST_PENDING, and the test is still to
+    # run when the frame ends. The grid is loaded again after the fence: the first word is
+    # answered OK and held in the core, GRID_PENDING stays 1, and every later GRID_WRITE is
+    # answered BUSY until the frame has ended and the test has run. The held frame still reads
+    # the old grid, and the frame after the test reads the words written after the reset.
+    test_done = model.STATUS_BIST_DONE | model.STATUS_BIST_FAIL
+    regs = case.registers
+
+    def held_frame():
+        info = case.frame(content(), gate=True, hold_after_first=True)
+        case.release()
+        case.wait_in(info["first_beat"])
+        return info
+
+    def taken_test():
+        case.bist_start()
+        case.ring_idle(20)
+        regs.test_in_core = True
+
+    def new_word(node):
+        waddr = model.node_address(*node)
+        return waddr, legal_word0(rng, case.grid_memory[waddr + 1])
+
+    def showing_frame(*others):
+        # Content on which every other grid, given by the words in which it differs, changes
+        # the output
+        grids = []
+        for changes in others:
+            trial = dict(case.grid_memory)
+            trial.update(changes)
+            grids.append(model.grid_from_words(trial.items()))
+        for _ in range(20):
+            pixels = content()
+            expected = model.filter_frame(pixels, case.current_grid(), case.committed)
+            if all(model.filter_frame(pixels, grid, case.committed) != expected
+                   for grid in grids):
+                break
+        else:
+            raise ValueError(f"resets step {case.step_count}: no frame shows the grid")
+        info = case.frame(pixels, gate=True)
+        case.release()
+        case.wait_out(info["last_out"])
+
+    def lost_or_cleared(before, *words):
+        # The grids that each word would give if it were never written, or cleared by the test
+        return [{waddr: before[waddr]} for waddr, _ in words] + [{waddr: 0} for waddr, _ in words]
+
+    def test_ran(words_before, held_words):
+        # March C- leaves every word 0, the held words land after it, and the rest of the
+        # grid is loaded again
+        held = regs.test_ended()
+        case.bist_cleared()
+        for waddr, word in held_words + ([held] if held else []):
+            case.grid_memory[waddr] = word
+        written = {waddr for waddr, _ in held_words + ([held] if held else [])}
+        for waddr, word in sorted(words_before.items()):
+            if waddr not in written:
+                case.grid_write(waddr, word)
+        case.poll_status(grid_pending, 0)
+
+    def grid_words():
+        return {address: case.grid_memory[address]
+                for row in range(rows) for column in range(columns)
+                for address in (model.node_address(row, column),
+                                model.node_address(row, column) + 1)}
+
+    case.step()
+    case.program(cfg)
+    case.commit()
+    case.wait_committed()
+    case.clear_status(model.STATUS_STICKY)
+    case.read_status(model.STATUS_CONFIGURED, 0x1F3F)
+    before = grid_words()
+    first = new_word((1, 1))
+    second = new_word((0, 1))
+    held = held_frame()
+    taken_test()
+    case.reset(True, 3, phase=60)
+    regs.status = 0
+    case.read_status(FENCE_BITS, after_ring_reset)
+    case.wait_probes()
+    case.read_status(0, after_ring_reset)
+    case.grid_write(*first, retry=False, lands=False)
+    case.ring_idle(20)
+    case.read_status(grid_pending, after_ring_reset)
+    case.grid_write(*second, retry=False, lands=False)
+    case.release()
+    case.wait_out(held["last_out"])
+    test_ran(before, [])
+    case.poll_status(model.STATUS_BIST_DONE, model.STATUS_BIST_DONE)
+    case.read_status(model.STATUS_BIST_DONE, after_ring_reset)
+    case.read(model.REG_BIST_RESULT, 0, 0x3FFF)
+    case.commit()
+    case.wait_committed()
+    showing_frame(*lost_or_cleared(before, first))
+
+    # 29. A BIST_START with no frame in flight starts the test at once. A GRID_WRITE made
+    # during the test is answered OK and written after it, and the next one is answered BUSY.
+    case.step()
+    before = grid_words()
+    first = new_word((2, 1))
+    second = new_word((1, 0))
+    taken_test()
+    case.grid_write(*first, retry=False, lands=False)
+    case.read_status(grid_pending | bist_pending, grid_pending | bist_pending | test_done)
+    case.grid_write(*second, retry=False, lands=False)
+    case.poll_status(model.STATUS_BIST_DONE | bist_pending, model.STATUS_BIST_DONE)
+    test_ran(before, [])
+    showing_frame(*lost_or_cleared(before, first))
+
+    # 30. A ring reset during the test itself. The word written before the reset stays held
+    # in the core, and GRID_PENDING falls with the fence. The first word after the fence is
+    # answered OK and held behind it, and the next is answered BUSY. The result of the test
+    # reaches STATUS after the reset, and both words are written after the test in order.
+    case.step()
+    before = grid_words()
+    first = new_word((2, 2))
+    second = new_word((0, 2))
+    third = new_word((1, 2))
+    taken_test()
+    case.grid_write(*first, retry=False, lands=False)
+    # The ring reset ends GRID_PENDING for this word, which the core still holds
+    kept_by_core = regs.grid_held
+    regs.grid_held = None
+    case.reset(True, 3, phase=120)
+    regs.status = 0
+    case.read_status(FENCE_BITS, after_ring_reset)
+    case.wait_probes()
+    case.read_status(0, after_ring_reset)
+    case.grid_write(*second, retry=False, lands=False)
+    case.grid_write(*third, retry=False, lands=False)
+    case.read_status(grid_pending, after_ring_reset)
+    case.poll_status(model.STATUS_BIST_DONE | grid_pending, model.STATUS_BIST_DONE)
+    test_ran(before, [kept_by_core])
+    case.commit()
+    case.wait_committed()
+    showing_frame(*lost_or_cleared(before, first, second))
+
+    # 31. A core reset while the test is requested, with a frame held and a GRID_WRITE held
+    # behind the test. The reset drops the frame, the test and the write, and sets LOST. No
+    # test runs, so the grid keeps its words and the dropped one is not written.
+    case.step()
+    first = new_word((1, 1))
+    dropped = case.frame(content(), gate=True, hold_after_first=True)
+    case.release()
+    case.wait_in(dropped["first_beat"])
+    taken_test()
+    case.grid_write(*first, retry=False, lands=False)
+    case.ring_idle(20)
+    case.read_status(grid_pending | bist_pending, grid_pending | bist_pending | test_done)
+    case.reset(False, 4, phase=100, bound_ready=True)
+    regs.test_ended()
+    case.poll_status(lost | bist_pending | grid_pending, lost)
+    case.wait_committed()
+    case.clear_status(lost)
+    case.read_status(model.STATUS_CONFIGURED, 0x1F3F)
+    showing_frame({first[0]: first[1]}, {address: 0 for address in grid_words()})
+    case.grid_write(*first)
+    case.poll_status(grid_pending, 0)
+
+    # 32. Scan entered and left while the test is requested and a frame is held. The bench
+    # cannot shift, because the chains are stitched by the layout flow, so test_mode and
+    # scan_en are raised and dropped, with every clock gate open meanwhile. No request is on
+    # its way then, since the staged words load with the gates open. The test is still
+    # requested after scan, and a GRID_WRITE is held behind it. Both resets follow, as after
+    # any scan test: they drop the frame, the test and the held write, no test runs, and the
+    # word is written at once when it is sent again.
+    case.step()
+    first = new_word((2, 0))
+    dropped = case.frame(content(), gate=True, hold_after_first=True)
+    case.release()
+    case.wait_in(dropped["first_beat"])
+    taken_test()
+    case.op(OP_TEST_MODE, 1)
+    case.core_wait(8)
+    case.op(OP_TEST_MODE, 3)
+    case.core_wait(64)
+    case.op(OP_TEST_MODE, 1)
+    case.core_wait(8)
+    case.op(OP_TEST_MODE, 0)
+    case.ring_idle(4)
+    case.read_status(bist_pending, grid_pending | bist_pending | test_done)
+    case.grid_write(*first, retry=False, lands=False)
+    case.ring_idle(20)
+    case.read_status(grid_pending | bist_pending, grid_pending | bist_pending | test_done)
+    case.reset(False, 4, phase=100)
+    regs.test_ended()
+    case.ring_idle(20)
+    case.reset(True, 3, phase=60)
+    regs.status = 0
+    case.wait_probes()
+    case.read_status(0, 0x1F3F)
+    case.commit()
+    case.wait_committed()
+    showing_frame({first[0]: first[1]}, {address: 0 for address in grid_words()})
+    before = grid_words()
+    case.grid_write(*first, retry=False)
+    case.ring_idle(20)
+    case.read_status(0, grid_pending | bist_pending | test_done)
+    showing_frame({first[0]: before[first[0]]})
+
+    # 33. BIST_START and then GRID_WRITE, both made while core_clk is stopped and no frame is
+    # in flight. The core takes both requests at its first edge, and the word must still be
+    # written after the test, since it was made after the BIST_START.
+    case.step()
+    before = grid_words()
+    first = new_word((0, 0))
+    case.op(OP_CLOCK_STOP)
+    case.bist_start()
+    regs.test_in_core = True
+    case.grid_write(*first, retry=False, lands=False)
+    case.read_status(grid_pending | bist_pending, grid_pending | bist_pending | test_done)
+    case.ring_idle(10)
+    case.op(OP_CLOCK_START)
+    case.poll_status(model.STATUS_BIST_DONE | bist_pending, model.STATUS_BIST_DONE)
+    test_ran(before, [])
+    showing_frame(*lost_or_cleared(before, first))
     case.step()
     case.end()
     return case

@@ -743,6 +743,12 @@ class RegisterFile:
     fenced is set by the caller from a reset of either domain until the core
     has answered its probes. Meanwhile COMMIT and GRID_WRITE are refused and
     both of their pending bits read 1.
+
+    test_in_core is set by the caller from the core's take of a BIST_START
+    until that test has ended, and a ring reset does not clear it. An
+    accepted GRID_WRITE is then held in the core until the test has run, so
+    GRID_PENDING reads 1 and every later GRID_WRITE is answered BUSY until
+    the caller calls test_ended().
     """
 
     def __init__(self):
@@ -751,11 +757,22 @@ class RegisterFile:
         self.bist_result = 0
         self.actions = []
         self.fenced = False
+        self.test_in_core = False
+        self.grid_held = None
 
     def pending(self):
         """STATUS bits 1:0 as the ring side sees them."""
         fence = STATUS_COMMIT_PENDING | STATUS_GRID_PENDING if self.fenced else 0
-        return (self.status | fence) & (STATUS_COMMIT_PENDING | STATUS_GRID_PENDING)
+        held = STATUS_GRID_PENDING if self.grid_held is not None else 0
+        return (self.status | fence | held) & (STATUS_COMMIT_PENDING | STATUS_GRID_PENDING)
+
+    def test_ended(self):
+        """The test that the core took has run. Returns the grid write that it held, as
+        (waddr, word), or None. That word is written after the test."""
+        held = self.grid_held
+        self.test_in_core = False
+        self.grid_held = None
+        return held
 
     def read(self, addr):
         """(data, resp) of a REG_READ."""
@@ -804,6 +821,8 @@ class RegisterFile:
         if self.pending() & STATUS_GRID_PENDING:
             return RESP_BUSY
         self.actions.append(("grid_write", waddr, word))
+        if self.test_in_core:
+            self.grid_held = (waddr, word)
         return RESP_OK
 
     def config(self):

@@ -589,6 +589,53 @@ def refused_commit_keeps_configured():
 
 
 @test
+def grid_write_held_behind_test():
+    commit = model.encode_reg_write(0, model.REG_CONTROL, model.CONTROL_COMMIT)
+    status = model.encode_reg_read(0, model.REG_STATUS)
+    words = [(model.node_address(1, 1), 0x1234), (model.node_address(0, 2), 0x5678),
+             (model.node_address(2, 0), 0x9ABC)]
+    frames = [model.encode_grid_write(0, waddr, word) for waddr, word in words]
+
+    def shown(registers):
+        returned = model.ring_node(status, registers)
+        return returned[3] | (returned[4] << 8)
+
+    # No test in the core: both writes are taken
+    registers = model.RegisterFile()
+    for frame in frames[:2]:
+        expect(model.ring_node(frame, registers)[20] == model.RESP_OK, "write without a test")
+    expect(not shown(registers) & model.STATUS_GRID_PENDING, "GRID_PENDING without a test")
+
+    # A test that the core took before a ring reset: STATUS shows no test, the first write is
+    # taken and held, and the next is refused until the test has run
+    registers = model.RegisterFile()
+    registers.test_in_core = True
+    expect(model.ring_node(frames[0], registers)[20] == model.RESP_OK, "first write refused")
+    value = shown(registers)
+    expect(value & model.STATUS_GRID_PENDING, f"STATUS {value:#06x} without GRID_PENDING")
+    expect(not value & model.STATUS_BIST_PENDING, f"STATUS {value:#06x} with BIST_PENDING")
+    actions = len(registers.actions)
+    expect(model.ring_node(frames[1], registers)[20] == model.RESP_BUSY,
+           "second write not refused while the first is held")
+    expect(len(registers.actions) == actions, "refused write taken")
+    expect(model.ring_node(commit, registers)[5] == model.RESP_OK, "COMMIT refused by the test")
+    registers.fenced = True
+    expect(model.ring_node(frames[2], registers)[20] == model.RESP_BUSY, "write taken in the fence")
+    registers.fenced = False
+    expect(model.ring_node(frames[1], registers)[20] == model.RESP_BUSY,
+           "write taken after the fence while the first is held")
+
+    # The test has run: the held word is written after it, and writes are taken again
+    held = registers.test_ended()
+    expect(held == words[0], f"held write {held}, expected {words[0]}")
+    expect(not shown(registers) & model.STATUS_GRID_PENDING, "GRID_PENDING after the test")
+    expect(model.ring_node(frames[1], registers)[20] == model.RESP_OK,
+           "write refused after the test")
+    expect(registers.test_ended() is None, "a write held with no test")
+    return "held, refused, fenced and released"
+
+
+@test
 def status_write_one_to_clear():
     registers = model.RegisterFile()
     registers.status = model.ERR_SHORT_LINE | model.ERR_EARLY_SOF | model.STATUS_CONFIGURED | 0xE0C0

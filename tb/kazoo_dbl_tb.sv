@@ -1111,6 +1111,7 @@ module kazoo_dbl_tb;
         end
         OP_TEST_MODE: begin
           test_mode = argument[0];
+          scan_en = argument[1];
         end
         OP_CLOCK_ARM: begin
           clock_arm_start = argument[0];
