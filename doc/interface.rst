@@ -430,8 +430,11 @@ Software writes every register from 0x04 to 0x17 before the first
      - ``GRID_PENDING``
      - RO
      - A grid word is on its way to the core or not yet written. When it
-       reads 0 again the word is in the macro. Also 1 after a reset of either
-       domain until the core has answered the probes (section Resets)
+       reads 0 again the word is in the macro. A word that the core takes
+       while a test is requested or running is written after the test, and
+       this bit stays 1 until then (section Memory test). Also 1 after a
+       reset of either domain until the core has answered the probes
+       (section Resets)
    * - 2
      - ``BIST_PENDING``
      - RO
@@ -551,8 +554,9 @@ above 237 in the even macro or above 203 in the odd one is ``BAD_ADDRESS``.
 Only one grid write is outstanding at a time. When the core takes the
 request it copies the word and its address into its own registers. It writes
 the word in the first cycle in which the interpolator does not read that
-macro, and ``GRID_PENDING`` falls after the write. There is no grid read
-command. The grid is checked through the output.
+macro and no memory test is requested or running, and ``GRID_PENDING`` falls
+after the write. There is no grid read command. The grid is checked through
+the output.
 
 Memory test
 -----------
@@ -585,9 +589,32 @@ any compare in that macro failed.
 
 The test overwrites the line buffer and the grid. A passing test leaves every
 word of both grid macros 0, so every coefficient and the filtered value F
-are 0 until the grid is loaded again. The line buffer needs nothing. A grid
-write that arrives during the test is written after it ends. The test runs
-only in functional use, since ``test_mode`` holds every macro disabled.
+are 0 until the grid is loaded again. The line buffer needs nothing. The test
+runs only in functional use, since ``test_mode`` holds every macro disabled.
+
+The core holds grid writes from the cycle in which it takes a
+``BIST_START`` until the test has ended, so the test does not clear a word
+that software sent after the ``BIST_START``. The test is requested from that
+take until the frame in flight has ended, and then runs for about 2,570
+``core_clk`` cycles. Software sees this as follows:
+
+* A ``GRID_WRITE`` made while ``GRID_PENDING`` is 0 is answered ``OK`` as
+  always. If the core takes it while a test is requested or running, the
+  word is written after the test ends, and ``GRID_PENDING`` stays 1 until
+  then.
+* Every ``GRID_WRITE`` made meanwhile is answered ``BUSY`` with no effect,
+  because ``GRID_PENDING`` is 1. Software repeats it until it is answered
+  ``OK``, as it does for any ``BUSY``.
+* A grid loaded after the test has been requested is therefore complete once
+  ``GRID_PENDING`` reads 0 after the last word, whether or not software knows
+  of the test. ``BIST_DONE`` need not be awaited.
+
+``COMMIT`` and ``BIST_START`` are not held.
+
+With ``core_clk`` stopped, a ``BIST_START`` and a later ``GRID_WRITE`` can
+both be on their way when the clock starts, and the core then takes them in
+one cycle. The write is held from that cycle as well, so the word is
+written after the test.
 
 Resets
 ------
@@ -678,8 +705,8 @@ First access after a reset:
   ``s_axis_tready`` rises at most 7 ``ring_clk`` periods plus 4 ``core_clk``
   periods after ``core_rst_n`` rises, which is 38.6 ns at 5 ns and 909 ps.
   The pixel is then transferred, and dropped unless it carries ``TUSER``.
-  ``test=resets`` asserts this bound and measured 34.0 to 37.8 ns over 8
-  resets (run 010).
+  ``test=resets`` asserts this bound. Run 010 measured 34.0 to 37.8 ns over
+  the 8 resets that the run had then.
 * Ring. A frame may start in the first cycle after the reset, with its byte
   0 sampled at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises,
   provided that ``ring_in_valid`` was low in the cycle before. The rest of a
@@ -719,11 +746,16 @@ Requests that cross a reset of the other domain:
        has answered the probes
    * - ``BIST_START``
      - If sent it is abandoned and ``LOST`` is set. A test that was running
-       stops, leaving the line buffer and grid partly overwritten. A request
-       made while the core is in reset waits and is sent then
+       stops, leaving the line buffer and grid partly overwritten. A test
+       still waiting for the frame in flight is dropped with the frame, and a
+       grid word held behind it is not written (``LOST`` is set for it as
+       well). A request made while the core is in reset waits and is sent
+       then
      - The test runs or not. A test that ends after the ring reset reports
-       its result. ``BIST_PENDING`` is cleared. A ``BIST_START`` made while
-       the test still runs is held and runs again after it
+       its result. ``BIST_PENDING`` is cleared. A ``GRID_WRITE`` made after
+       the reset is held until the test has ended, also when the test still
+       waits for a frame. A ``BIST_START`` made while the test still runs is
+       held and runs again after it
    * - Status (core to ring)
      - Errors of the dropped frame that were not yet sent are lost
      - An update in flight is dropped, and ``LOST`` is set by the next
@@ -739,13 +771,15 @@ domain and writes again, and checks every grid word.
 
 A ``BIST_START`` that the core has taken before a ring reset, while a frame
 is in flight, runs only when that frame has ended. The reset clears
-``BIST_PENDING``, so software cannot tell that the test is still to run, and
-grid writes made after the reset can reach the macros before the test
-overwrites them. Software that may have cut a ``BIST_START`` with a ring
-reset therefore loads the grid again only after ``BIST_DONE`` has risen, or
-after the frame in flight has ended and a test's 2,570 ``core_clk`` cycles
-have passed. This rule holds in both releases, and no testbench run covers
-it.
+``BIST_PENDING``, so software cannot tell that the test is still to run.
+Grid writes made after the reset are held by the core until the test has
+ended (section Memory test). Once the fence is over, the first
+``GRID_WRITE`` is answered ``OK``, ``GRID_PENDING`` stays 1 until the frame
+has ended and the test has run, and every ``GRID_WRITE`` meanwhile is
+answered ``BUSY``. The result of the test then reaches ``STATUS``. Software
+loads the grid as after any other reset and needs no rule of its own.
+Releases 1.0 to 1.2 wrote those words at once, and the test cleared them.
+``test=resets`` step 28 covers this case, and fails on release 1.2.
 
 After a reset of either domain that may have cut a request, software reads
 ``STATUS`` and repeats the request. A grid that may hold a cut test pattern is
@@ -770,8 +804,10 @@ Requests that meet
        before the write use the old word, later ones the new. A frame that
        must use one grid throughout is preceded by its writes while no frame
        is in flight
-   * - Grid write during BIST
-     - Written after the test ends
+   * - Grid write while BIST is requested or runs
+     - Answered ``OK`` if ``GRID_PENDING`` is 0, and written after the test
+       ends. ``GRID_PENDING`` stays 1 until then, so a second
+       ``GRID_WRITE`` is answered ``BUSY``
    * - Register write during a frame
      - Changes the working register only, with no effect until ``COMMIT``
    * - ``COMMIT`` during a frame

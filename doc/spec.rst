@@ -163,10 +163,14 @@ Control
   word hold while the core can still take a request that the reset withdrew
   (release 1.1). The core copies a grid word and its address when it
   takes the request, so a ring reset cannot tear a write in progress. The
-  configuration passes from the working registers to a committed copy
-  (ring), a staged set (core) and a pending bank loaded at the input's start
-  of frame, from which each pipeline stage loads its own copy as the frame
-  reaches it. Kazoo-DBL interface, section Configuration, gives the rules.
+  grid store holds that write while the memory test is requested or running,
+  so the test does not clear a word sent after its ``BIST_START``, also
+  across a ring reset (release 1.3, with one open case given in section
+  Verification). The configuration passes from the working
+  registers to a committed copy (ring), a staged set (core) and a pending
+  bank loaded at the input's start of frame, from which each pipeline stage
+  loads its own copy as the frame reaches it. Kazoo-DBL interface, section
+  Configuration, gives the rules.
 
 Clocks, resets and modes
 ------------------------
@@ -1174,7 +1178,10 @@ Test
 * ``kdb_mbist`` runs March C- on all 14 macros at core speed when the ring sets
   its start bit, and reports done and one fail bit a macro (Kazoo-DBL
   interface, section Memory test). BIST overwrites the line buffer and the
-  grid.
+  grid. ``bist_requested`` holds the grid store's writes from the second
+  core edge after the core takes the start until the run begins, and
+  ``bist_select`` holds them during the run, so a write taken meanwhile
+  lands after the test.
 
 RTL freeze
 ----------
@@ -1191,7 +1198,10 @@ Release 1.1 changes the RTL once, for the review finding of a torn grid word
 after a reset with ``core_clk`` stopped (Kazoo-DBL design review, R3-1).
 That change was made as a patch on the frozen RTL and an ECO on the 1.0
 layout. Release 1.2 folds it into ``rtl/``, from which its new base layout
-is synthesized, and changes no RTL of its own.
+is synthesized, and changes no RTL of its own. Release 1.3 changes the RTL
+for the finding of a grid cleared by a test that was taken before a ring
+reset (Kazoo-DBL design review, R3-5). The grid store holds writes while a
+test is requested.
 
 Verification
 ------------
@@ -1201,8 +1211,10 @@ Kazoo-DBL interface bit for bit, and its own test (``python3
 model/test_model.py``) checks the interpolation at every spacing against
 exact bilinear values. It also checks that a ``COMMIT`` answered ``BUSY``
 leaves ``CONFIGURED`` as it was, at 0 and at 1, for every refusal that the
-model makes. The top-level testbench is self-checking against the model and
-is selected by ``+test=NAME``.
+model makes, and that a ``GRID_WRITE`` taken while a test is in the core
+holds ``GRID_PENDING`` at 1 and refuses the next one until the test has
+run, through the fence as well. The top-level testbench is self-checking
+against the model and is selected by ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -1258,7 +1270,7 @@ is selected by ``+test=NAME``.
        must reach the ring after a following ring reset, without ``LOST``.
        The bound from the rise of ``core_rst_n`` to the rise of
        ``s_axis_tready`` (Kazoo-DBL interface, section Resets) is asserted
-       on 8 resets. In release 1.1, grid and commit requests stopped with
+       on 9 resets. In release 1.1, grid and commit requests stopped with
        ``core_clk`` in each stage of the crossing, a ring or core reset, and
        a new request with the clock started among its data bytes, after
        which every grid word and the set in use are checked, and a
@@ -1271,7 +1283,26 @@ is selected by ``+test=NAME``.
        bound on ``s_axis_tready`` is asserted where the core is let go with
        a set committed and ``core_clk`` running. The interface gives none
        for the other two releases, with ``CONFIGURED`` at 0 and with
-       ``core_clk`` stopped
+       ``core_clk`` stopped. In release 1.3, steps 28 to 33 cover the grid
+       writes held behind a test. Step 28 is the case of Kazoo-DBL design
+       review, R3-5, with a frame held after its first pixel, a
+       ``BIST_START`` taken by the core, a ring reset, and the grid loaded
+       again, whose first word must be answered ``OK`` and held with
+       ``GRID_PENDING`` at 1 and whose next word must be answered ``BUSY``,
+       then the rest of the frame on the old grid, the test and its result
+       after the reset, and a frame that must read every word written after
+       the reset. Step 29 starts a test with no frame in flight and writes
+       during it. Step 30 resets the ring during the test, after which the
+       word held before the reset and the first one after it must both land.
+       Step 31 resets the core while the test is requested, which must drop
+       the frame, the test and the held word, set ``LOST`` and leave the grid
+       as it was. Step 32 raises and drops ``test_mode`` and ``scan_en``
+       while the test is requested, holds a write after it and resets both
+       domains, after which no test may run. The bench cannot shift, since
+       the chains are stitched by the layout flow, so the flops keep their
+       state through it. Step 33 makes a ``BIST_START`` and a ``GRID_WRITE``
+       with ``core_clk`` stopped, so that the core takes both in one cycle,
+       and the word must land after the test
    * - ``wide``
      - One 4,096 x 16 frame at SX = 8 on a full 17 x 13 grid, then a
        64 x 2,056 frame and a 64 x 16 frame after it. Latency of every output
@@ -1405,12 +1436,9 @@ These cases stay open:
   sees only the ports and the SRAM enables at idle. No testbench run counts
   or bounds them. The runs check
   only the outputs at those widths against the model.
-* A ``BIST_START`` taken by the core before a ring reset can still
-  overwrite a grid that software loads after the reset (Kazoo-DBL interface,
-  section Resets). It is left to a software rule that no run covers. The
-  torn grid word of release 1.0 after a ring reset with ``core_clk`` stopped
-  is closed by the reset fence of release 1.1 and covered by
-  ``test=resets``.
+* The bench cannot shift the scan chains, so step 32 checks only that
+  ``test_mode`` and ``scan_en`` leave a requested test as it was, and that
+  the resets after scan clear it.
 
 The findings of the plan review and the runs that cover them are listed in
 the Kazoo-DBL design review.

@@ -147,6 +147,7 @@ module kazoo_dbl (
   logic         result_last;
 
   // MEMORY TEST
+  logic         bist_requested;
   logic         bist_select;
   logic         bist_ce;
   logic         bist_we;
@@ -352,6 +353,7 @@ module kazoo_dbl (
     .grid_wr_addr       (grid_wr_addr),
     .grid_wr_data       (grid_wr_data),
     .grid_wr_done       (grid_wr_done),
+    .bist_requested     (bist_requested),
     .bist_select        (bist_select),
     .bist_ce            (bist_ce),
     .bist_we            (bist_we),
@@ -540,6 +542,7 @@ module kazoo_dbl (
     .bist_start         (bist_start),
     .frame_idle         (frame_idle),
     .sof_hold           (bist_sof_hold),
+    .bist_requested     (bist_requested),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
     .bist_select        (bist_select),

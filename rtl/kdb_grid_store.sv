@@ -18,6 +18,7 @@ module kdb_grid_store (
   output logic         grid_wr_done,
 
   // Memory test
+  input  logic         bist_requested,       // a test is taken and has not started
   input  logic         bist_select,
   input  logic         bist_ce,
   input  logic         bist_we,
@@ -36,10 +37,13 @@ module kdb_grid_store (
   assign write_macro = grid_wr_addr[8];
 
   // Reads win. A write waits for a cycle in which its own macro is not read,
-  // and for the end of the memory test.
+  // and for the end of a memory test that is requested or running. The
+  // request falls at the edge at which the select rises, so a write held
+  // behind a taken test lands after the test, which would clear it.
   assign write_fire = rst_n
                     & grid_wr_req
                     & ~write_taken
+                    & ~bist_requested
                     & ~bist_select
                     & ~(grid_rd_en & (grid_rd_macro == write_macro));
 

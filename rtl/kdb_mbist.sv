@@ -7,6 +7,7 @@ module kdb_mbist (
   input  logic        bist_start,
   input  logic        frame_idle,
   output logic        sof_hold,
+  output logic        bist_requested,
   output logic        bist_done,
   output logic [13:0] bist_fail,
 
@@ -60,6 +61,10 @@ module kdb_mbist (
   end
 
   assign sof_hold = requested | bist_running;
+
+  // A test is requested from the cycle in which the start is taken, since a
+  // grid write taken in that same cycle must wait for the test too.
+  assign bist_requested = bist_start | requested;
 
   // MARCH SEQUENCE
   assign element_reads = (element != ELEMENT_FIRST);
