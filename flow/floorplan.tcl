@@ -204,37 +204,79 @@ proc port_names {block patterns} {
   return [lsort -dictionary $names]
 }
 
-# A held abstract gives every signal pin its place, layer and size, so that
-# the layout keeps the pins of the release that wrote it. Without one the
-# pins are placed afresh.
-proc held_pins {path} {
+# The pin plan gives every signal pin its edge, layer, place along the edge
+# (the centre) and size, so that the layout keeps the pins of release 1.1.
+# Without a plan the pins are placed afresh.
+set pin_plan [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : ""}]
+
+proc read_pin_plan {path} {
   set handle [open $path]
-  set text [read $handle]
+  set lines [split [read $handle] "\n"]
   close $handle
+  set header {name edge layer place_um width_um depth_um}
   set pins {}
-  foreach {block name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1\n} $text] {
-    if {![regexp {USE SIGNAL} $body]} {
+  set seen_header 0
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
       continue
     }
-    if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x0 y0 x1 y1]} {
-      error "pin $name of $path has no layer and rectangle"
+    set fields [split $line ","]
+    if {!$seen_header} {
+      if {$fields ne $header} {
+        error "$path:$number: the header is not [join $header ,]"
+      }
+      set seen_header 1
+      continue
     }
-    lappend pins [list $name $layer $x0 $y0 $x1 $y1]
+    if {[llength $fields] != 6} {
+      error "$path:$number: [llength $fields] fields, not 6"
+    }
+    lassign $fields name edge layer place width depth
+    if {$edge ni {north south east west}} {
+      error "$path:$number: edge $edge is none of north, south, east and west"
+    }
+    foreach value [list $place $width $depth] {
+      if {![string is double -strict $value] || $value < 0} {
+        error "$path:$number: $value is not a length in microns"
+      }
+    }
+    lappend pins [list $name $edge $layer $place $width $depth]
+  }
+  if {!$seen_header} {
+    error "$path holds no header"
   }
   return $pins
 }
 
-if {$held_pin_abstract ne ""} {
-  set pins [held_pins $held_pin_abstract]
-  if {[llength $pins] != [llength [$block getBTerms]]} {
-    error "$held_pin_abstract holds [llength $pins] signal pins, the netlist [llength [$block getBTerms]] ports"
-  }
+if {$pin_plan ne ""} {
+  set pins [read_pin_plan $pin_plan]
+  set planned {}
   foreach pin $pins {
-    lassign $pin name layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+    lappend planned [lindex $pin 0]
   }
-  puts "pins held from $held_pin_abstract: [llength $pins]"
+  set ports [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
+  if {[lsort -unique $planned] ne $ports || [llength $planned] != [llength $ports]} {
+    error "$pin_plan plans [llength $planned] pins, the netlist has [llength $ports] ports, and the names differ"
+  }
+
+  # The centre lies half the depth inside the die edge.
+  set die [$block getDieArea]
+  set die_x1 [expr {double([$die xMax]) / $dbu}]
+  set die_y1 [expr {double([$die yMax]) / $dbu}]
+  foreach pin $pins {
+    lassign $pin name edge layer place width depth
+    switch $edge {
+      north { set location [list $place [expr {$die_y1 - $depth / 2}]] }
+      south { set location [list $place [expr {$depth / 2}]] }
+      east  { set location [list [expr {$die_x1 - $depth / 2}] $place] }
+      west  { set location [list [expr {$depth / 2}] $place] }
+    }
+    set size [expr {$edge in {north south} ? [list $width $depth] : [list $depth $width]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  }
+  puts "pins placed from $pin_plan: [llength $pins]"
 } else {
   # Core scan ports start above seven equal strips of the die, and the ring
   # chain's join the clocks, resets and ring east of the line buffer. The

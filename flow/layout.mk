@@ -3,7 +3,7 @@
 # open viewer, run headless) come from the tools' make include.
 
 LAYOUT_DIR      ?= build/kazoo_dbl
-LAYOUT_NETLIST  ?= $(LAYOUT_DIR)/1_synth.v
+LAYOUT_NETLIST  ?= $(BASE_NETLIST)
 LAYOUT_SDC      ?= constraints/kazoo_dbl_func.sdc
 LAYOUT_SETTINGS := flow/settings.tcl
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
@@ -22,19 +22,20 @@ stage_inputs = $(call content,flow/$(1).tcl $(LAYOUT_SETTINGS) $(2))
 
 # Each stage reads the previous database and writes its own. A failed stage
 # leaves its log and no database. The log ends with the stage's wall time.
+# $(3) adds to the environment.
 define run_layout_stage
 	@mkdir -p $(LAYOUT_LOGS)
 	@start=$$(date +%s); \
-	$(LAYOUT_ENV) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(2).log 2>&1 \
+	$(LAYOUT_ENV) $(3) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(2).log 2>&1 \
 	  || { tail -40 $(LAYOUT_LOGS)/$(2).log; rm -f $(LAYOUT_DIR)/$(2).odb; exit 1; }; \
 	echo "stage $(2): wall $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/$(2).log
 endef
 
-# The committed abstract holds the pins that the floorplan keeps.
-HELD_PIN_ABSTRACT = views/kazoo_dbl.lef
+# The pin plan gives every signal pin its edge, layer, place and size.
+PIN_PLAN = flow/pins.csv
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(call stage_inputs,floorplan,$(LAYOUT_NETLIST) $(HELD_PIN_ABSTRACT)) $(BUILD)/tool_versions.txt
-	$(call run_layout_stage,floorplan,2_1_floorplan)
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(call stage_inputs,floorplan,$(LAYOUT_NETLIST) $(PIN_PLAN)) $(BUILD)/tool_versions.txt
+	$(call run_layout_stage,floorplan,2_1_floorplan,PIN_PLAN=$(PIN_PLAN))
 
 $(LAYOUT_DIR)/2_2_scan_swap.odb: $(call stage_inputs,scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb)
 	$(call run_layout_stage,scan_swap,2_2_scan_swap)

@@ -293,7 +293,7 @@ dict for {chain order} $chains {
 
   set first [lindex $order 0]
   set last [lindex $order end]
-  if {$held_pin_abstract eq ""} {
+  if {!$held_pins} {
     move_scan_pin "scan_in\[$chain\]" [lindex $first 1]
     move_scan_pin "scan_out\[$chain\]" [lindex $last 1]
   }

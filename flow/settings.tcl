@@ -97,10 +97,10 @@ set keepout_row_gap 0.54                    ;# rows and rails end this far from 
 set tap_distance 25.0                       ;# sign-off allows 30 um to a tap
 
 # PINS
-# Release 1.2 keeps release 1.1's pins, so they are taken from its committed
-# abstract, and scan stitching leaves the scan ports there. An empty name
-# places the pins afresh.
-set held_pin_abstract views/kazoo_dbl.lef
+# The floorplan places every signal pin from the pin plan, which keeps
+# release 1.1's pins, and scan stitching then leaves the scan ports where the
+# plan put them. With held_pins at 0 both place them afresh.
+set held_pins 1
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_avoidance 2.0
