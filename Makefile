@@ -4,7 +4,7 @@ STAMPS    := $(BUILD)/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_NETLIST := $(BUILD)/1_synth.v
-CONFIG    := signoff/$(TOP).toml
+CONFIG    := signoff/$(TOP)_eco.toml
 
 .DEFAULT_GOAL := all
 .PHONY: all synth early-synth base-synth equiv signoff model-test cases-check clean FORCE
@@ -88,6 +88,7 @@ include flow/layout.mk
 include scripts/scripts.mk
 include flow/views.mk
 include scripts/pictures.mk
+include flow/metal_eco.mk
 
 PLACED_DEF     ?= $(LAYOUT_DIR)/3_3_detail_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_detail_place.v

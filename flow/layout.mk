@@ -75,8 +75,9 @@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 
 # ECO
 # Repairs on the extracted design what the estimates left. The leakage
-# recovery script is an input once it exists.
-FINAL_STAGE = 7_eco
+# recovery script is an input once it exists. The base ends here, and the
+# metal-only change of release 1.3 (flow/metal_eco.mk) is the final stage.
+FINAL_STAGE = 8_metal_eco
 
 $(LAYOUT_DIR)/7_eco.odb: $(call stage_inputs,7_eco,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_SDC) $(wildcard flow/leakage_recovery.tcl))
 	$(call run_layout_stage,7_eco,7_eco)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -79,6 +80,31 @@ def read_lef(paths):
         if master["size"] is None:
             raise ValueError(f"LEF macro {name} has no SIZE")
     return masters
+
+
+# USED SPARES
+USED_COLUMNS = ["instance", "pins", "fix"]
+
+
+def read_used(path):
+    """{instance: {"pins": [pin, ...], "fix": text}} from the list of spares that fixes have taken."""
+    used = {}
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or [cell.strip() for cell in rows[0]] != USED_COLUMNS:
+        raise ValueError(f"{path}: the first line must be {','.join(USED_COLUMNS)}")
+    for number, row in enumerate(rows[1:], 2):
+        if not any(cell.strip() for cell in row):
+            continue
+        if len(row) != len(USED_COLUMNS):
+            raise ValueError(f"{path}:{number}: {len(row)} fields, not {len(USED_COLUMNS)}")
+        instance, pins, fix = (cell.strip() for cell in row)
+        if not NAME.match(instance) or not pins.split() or not fix:
+            raise ValueError(f"{path}:{number}: unparsed row '{','.join(row)}'")
+        if instance in used:
+            raise ValueError(f"{path}:{number}: {instance} is listed twice")
+        used[instance] = {"pins": pins.split(), "fix": fix}
+    return used
 
 
 # DEF
@@ -198,6 +224,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cells of a placed or routed layout against the plan.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used", default="flow/used_spares.csv", help="spares that fixes have taken, and their pins")
     args = parser.parse_args()
     report = Report()
 
@@ -206,6 +233,7 @@ def main():
         settings = read_settings(args.settings, ["cell_lefs", "macro_lefs"])
         masters = read_lef(settings["cell_lefs"].split() + settings["macro_lefs"].split())
         design = read_def(args.def_file)
+        used = read_used(args.used)
     except (OSError, ValueError, subprocess.SubprocessError) as error:
         report.item("inputs", False, str(error))
         print("FAIL spare cells: 1 item(s) failed")
@@ -213,7 +241,8 @@ def main():
     units = design["units"]
     components = design["components"]
     report.item("inputs", True, f"{args.def_file}: {len(components)} components, {len(design['nets'])} nets, "
-                f"{len(design['rows'])} rows")
+                f"{len(design['rows'])} rows; {args.used}: {len(used)} used "
+                f"spare{'' if len(used) == 1 else 's'} listed")
 
     def um(value):
         return value / units
@@ -339,7 +368,11 @@ def main():
                 else f"{len(wrong_vt)} spares of another flavor, first {wrong_vt[0]}")
 
     # CONNECTIONS
+    # A pin that a listed fix joins is left out of the tie and open-output
+    # items, and the used-spares item judges it instead.
+    net_size = Counter(net for nets in design["pins"].values() for net in nets)
     untied, connected, foreign = [], [], []
+    in_use = {}
     tie_groups = {}
     for group, members in sorted(groups.items()):
         tie_nets = {}
@@ -353,17 +386,22 @@ def main():
             base = component["master"].removesuffix(VT_SUFFIX)
             if master is None or base in TIE_OUTPUTS:
                 continue
+            listed = used.get(name, {"pins": []})["pins"]
             for pin, direction in master["pins"].items():
                 if master["use"].get(pin) in ("POWER", "GROUND"):
                     continue
                 nets = design["pins"].get((name, pin), [])
                 if direction == "OUTPUT":
                     if nets:
-                        connected.append(f"{name}/{pin} on {nets[0]}")
+                        in_use.setdefault(name, {})[pin] = nets[0]
+                        if pin not in listed:
+                            connected.append(f"{name}/{pin} on {nets[0]}")
                     continue
                 tie = TIE_HIGH if pin in HIGH_PINS else TIE_LOW
                 if len(nets) != 1 or tie_nets.get(tie) is None or nets[0] != tie_nets[tie]:
-                    untied.append(f"{name}/{pin} on {nets[0] if nets else 'no net'}, not on its group's {tie}")
+                    in_use.setdefault(name, {})[pin] = nets[0] if nets else None
+                    if pin not in listed:
+                        untied.append(f"{name}/{pin} on {nets[0] if nets else 'no net'}, not on its group's {tie}")
         tie_groups.update({net: group for net in tie_nets.values() if net is not None})
     for (inst, pin), nets in sorted(design["pins"].items()):
         for net in nets:
@@ -371,14 +409,54 @@ def main():
             if net in tie_groups and (owner is None or owner.group(1) != tie_groups[net]):
                 foreign.append(f"{net} reaches {inst}/{pin}")
     report.item("inputs tied", not untied and bool(spares),
-                "every spare input is on a tie cell of its own group" if not untied
+                "every spare input but those of listed fixes is on a tie cell of its own group" if not untied
                 else f"{len(untied)} inputs not tied, first {untied[0]}")
     report.item("outputs open", not connected and bool(spares),
-                "no spare output is connected" if not connected
+                "no spare output but those of listed fixes is connected" if not connected
                 else f"{len(connected)} outputs connected, first {connected[0]}")
     report.item("tie nets", not foreign and bool(spares),
                 "each tie net stays within its group" if not foreign
                 else f"{len(foreign)} pins of other cells, first {foreign[0]}")
+
+    # USED SPARES
+    # Every spare that has left its ties must be listed, and every listed pin
+    # must be joined: an input to a net other than its tie, an output to a
+    # net with a load.
+    misused = []
+    for name in sorted(in_use):
+        if name not in used:
+            pins = ", ".join(f"{pin} on {net or 'no net'}" for pin, net in sorted(in_use[name].items()))
+            misused.append(f"{name} is in use but not listed ({pins})")
+    for name, entry in sorted(used.items()):
+        component = spares.get(name)
+        master = masters.get(component["master"]) if component else None
+        if master is None:
+            misused.append(f"{name} is listed but is no spare of this layout")
+            continue
+        joined = in_use.get(name, {})
+        for pin in entry["pins"]:
+            if pin not in master["pins"]:
+                misused.append(f"{name} is listed with pin {pin}, which {component['master']} does not have")
+            elif pin not in joined:
+                misused.append(f"{name}/{pin} is listed but still on its tie or open")
+            elif joined[pin] is None:
+                misused.append(f"{name}/{pin} is listed but on no net")
+            elif master["pins"][pin] == "OUTPUT" and net_size[joined[pin]] < 2:
+                misused.append(f"{name}/{pin} is listed but its net {joined[pin]} has no load")
+        for pin in sorted(set(joined) - set(entry["pins"])):
+            misused.append(f"{name}/{pin} has left its tie but is not listed")
+    if used or in_use:
+        print()
+        print(f"{'used spare':<22}{'master':<24}{'pin':<5}{'net':<34}fix")
+        for name in sorted(set(used) | set(in_use)):
+            fix = used[name]["fix"] if name in used else "not listed"
+            for pin, net in sorted(in_use.get(name, {}).items()) or [("-", "on its ties")]:
+                master = spares[name]["master"] if name in spares else "-"
+                print(f"{name:<22}{master:<24}{pin:<5}{net or 'no net':<34}{fix}")
+        print()
+    report.item("used spares", not misused,
+                f"{len(used)} spare{'' if len(used) == 1 else 's'} in use, each as listed in {args.used}" if not misused
+                else f"{len(misused)} problems, first {misused[0]}")
 
     # DISTANCE
     # Free sites: row sites outside placement blockages and macros.
@@ -419,6 +497,26 @@ def main():
     report.item("distance", not too_far and site_count > 0,
                 f"every free site within {DISTANCE_BOUND:.0f} um (Manhattan) of a spare of each kind"
                 if not too_far else f"{len(too_far)} kinds too far, first {too_far[0]}")
+
+    # INVENTORY
+    # What is left for the next fix, over the block and in each group that a
+    # fix has drawn on. The reach of the spares left is not judged.
+    taken_groups = sorted({NAME.match(name).group(1) for name in set(in_use) | set(used) if NAME.match(name)})
+    print("spares left for the next fix (farthest: from a free site to a spare of the kind left, not judged)")
+    print(f"{'kind':<16}{'placed':>8}{'in use':>8}{'left':>8}{'farthest (um)':>15}"
+          + "".join(f"{'left in ' + group:>14}" for group in taken_groups))
+    for base in GROUP:
+        if base in TIE_OUTPUTS:
+            continue
+        of_kind = {name: component for name, component in spares.items() if component["master"] == base + VT_SUFFIX}
+        left = {name: component for name, component in of_kind.items() if name not in in_use}
+        points = [component["location"] for component in left.values() if component["location"]]
+        reach = f"{um(farthest_site(rows, free, points)[0]):.2f}" if points and site_count else "-"
+        in_groups = [sum(1 for name in left if NAME.match(name) and NAME.match(name).group(1) == group)
+                     for group in taken_groups]
+        print(f"{base:<16}{len(of_kind):>8}{len(of_kind) - len(left):>8}{len(left):>8}{reach:>15}"
+              + "".join(f"{count:>14}" for count in in_groups))
+    print()
 
     print(f"{'FAIL' if report.failed else 'PASS'} spare cells: {report.failed} item(s) failed")
     return 1 if report.failed else 0
