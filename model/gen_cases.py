@@ -33,6 +33,9 @@ OP_STEP = 0x0E
 OP_END = 0x0F
 OP_CHECK_CAPTURE = 0x10
 OP_TEST_MODE = 0x11
+TEST_MODE = 1                                    # OP_TEST_MODE argument bits
+SCAN_ENABLE = 2
+SCAN_OWNED = 4                                   # the bench judges no port until cleared
 OP_CLOCK_ARM = 0x12
 OP_CHECK_EITHER = 0x13
 OP_SKIP_UNLESS = 0x14
@@ -1580,39 +1583,34 @@ def case_resets():
     case.poll_status(grid_pending, 0)
 
     # 32. Scan entered and left while the test is requested and a frame is held. The bench
-    # cannot shift, because the chains are stitched by the layout flow, so test_mode and
-    # scan_en are raised and dropped, with every clock gate open meanwhile. No request is on
-    # its way then, since the staged words load with the gates open. The test is still
-    # requested after scan, and a GRID_WRITE is held behind it. Both resets follow, as after
-    # any scan test: they drop the frame, the test and the held write, no test runs, and the
-    # word is written at once when it is sent again.
+    # cannot shift at RTL, because the chains are stitched by the layout flow, so there
+    # test_mode and scan_en are raised and dropped with every clock gate open meanwhile. At
+    # gate level scan_en shifts every chain, so nothing of the state before scan may be
+    # relied on. Both resets are made while test_mode is still 1, as a scan test ends, and
+    # the bench judges neither the stream output nor the ring from the shift to the resets. After them no test runs, the grid is as it was,
+    # the registers without reset are programmed again, and a word is written at once.
     case.step()
     first = new_word((2, 0))
     dropped = case.frame(content(), gate=True, hold_after_first=True)
     case.release()
     case.wait_in(dropped["first_beat"])
     taken_test()
-    case.op(OP_TEST_MODE, 1)
+    case.op(OP_TEST_MODE, TEST_MODE | SCAN_OWNED)
     case.core_wait(8)
-    case.op(OP_TEST_MODE, 3)
+    case.op(OP_TEST_MODE, TEST_MODE | SCAN_ENABLE | SCAN_OWNED)
     case.core_wait(64)
-    case.op(OP_TEST_MODE, 1)
+    case.op(OP_TEST_MODE, TEST_MODE | SCAN_OWNED)
     case.core_wait(8)
-    case.op(OP_TEST_MODE, 0)
-    case.ring_idle(4)
-    case.read_status(bist_pending, grid_pending | bist_pending | test_done)
-    case.grid_write(*first, retry=False, lands=False)
-    case.ring_idle(20)
-    case.read_status(grid_pending | bist_pending, grid_pending | bist_pending | test_done)
     case.reset(False, 4, phase=100)
     regs.test_ended()
     case.ring_idle(20)
     case.reset(True, 3, phase=60)
     regs.status = 0
+    case.ring_idle(20)
+    case.op(OP_TEST_MODE, 0)
     case.wait_probes()
     case.read_status(0, 0x1F3F)
-    case.commit()
-    case.wait_committed()
+    case.configure(case.registers.config())
     showing_frame({first[0]: first[1]}, {address: 0 for address in grid_words()})
     before = grid_words()
     case.grid_write(*first, retry=False)

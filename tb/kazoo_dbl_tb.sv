@@ -71,6 +71,7 @@ module kazoo_dbl_tb;
   logic        ring_out_valid;
   logic        scan_en;
   logic        test_mode;
+  bit          scan_owned;                  // the ports are not judged from a shift to its resets
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
@@ -262,7 +263,8 @@ module kazoo_dbl_tb;
         fail("s_axis_tready or m_axis_tvalid unknown");
       end
       in_fire = judged && s_axis_tvalid && (s_axis_tready === 1'b1);
-      out_fire = judged && (m_axis_tvalid === 1'b1) && m_axis_tready;
+      // A scan shift's outputs belong to the tester
+      out_fire = judged && !scan_owned && (m_axis_tvalid === 1'b1) && m_axis_tready;
       if (quiet && in_fire) begin
         fail("s_axis handshake while the core domain is in reset");
       end
@@ -470,7 +472,7 @@ module kazoo_dbl_tb;
     bit expect_valid;
 
     if (running && !failed && !passed) begin
-      judged = ring_acted;
+      judged = ring_acted && !scan_owned;
       normal = ring_held;
       ring_held = ring_catch2;
       ring_catch2 = ring_catch1;
@@ -1112,6 +1114,7 @@ module kazoo_dbl_tb;
         OP_TEST_MODE: begin
           test_mode = argument[0];
           scan_en = argument[1];
+          scan_owned = argument[2];
         end
         OP_CLOCK_ARM: begin
           clock_arm_start = argument[0];
