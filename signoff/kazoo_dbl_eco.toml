@@ -1,5 +1,5 @@
 include = "signoff/kazoo_dbl.limits.toml"
-name = "kazoo_dbl-eco"
+name = "kazoo_dbl"
 design = "design.json"
 
 # Release 1.3 is a metal-only change of the release 1.2 base. The base is
