@@ -36,6 +36,22 @@ measured again in the same way on the final release 1.2 layout of run 009
 R4-3 and R4-4 the spare was also joined to its nets in sta's memory to
 estimate its delay.
 
+For release 1.3, the fix of R3-5 was worked edge by edge against the RTL
+before it was laid out, by a reviewer who had taken no part in it (R5-1 to
+R5-9). The RTL was read and not simulated, and the results of
+``test=resets`` steps 28 to 33 were taken from their own runs. The metal
+mapping was checked against the routed netlist of release 1.2 (SHA-256
+prefix f8824b76) with a script outside the repository, which is not kept.
+It cuts the netlist at register outputs and ports, evaluates the next
+states of ``write_taken`` and ``grid_wr_done`` and the CE, WE and address
+pins of both grid macros for every combination of their register inputs,
+``test_mode`` and ``core_rst_n``, and compares each with the RTL's
+equations. On the release 1.2 netlist it finds every target equal to the
+release 1.2 RTL. Slack was read with sta from run 009's parasitics in the
+func mode at SS and FF, with the spare joined only in sta's memory. The
+shift mode was not timed. R5-1 and R5-2 changed the fix before the layout,
+and the Fix column says what release 1.3 then did.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -379,13 +395,14 @@ estimate its delay.
        rises. Releases 1.0 and 1.1 behave alike, because the fence does not
        cover ``BIST_START``
      - minor
-     - Open. Either the interface tells software to wait for ``BIST_DONE``
-       before loading the grid after a ring reset that may have cut a
-       ``BIST_START``, or the core holds grid writes while a test is requested
-     - Not covered. Found by reasoning on the RTL and seen in a simulation
-       outside the testbench, which is not kept (a frame held after its first
-       pixel, ``BIST_START``, a ring reset, a grid write, then the rest of the
-       frame)
+     - Closed in release 1.3. The core holds grid writes while a test is
+       requested or being taken, made in metal alone with one spare AND3 of
+       the release 1.2 base (R4-3, R5-1 and R5-2)
+     - ``test=resets`` step 28: a frame held after its first pixel,
+       ``BIST_START``, a ring reset, the grid loaded again, then the rest
+       of the frame and the test, after which a frame must read the words
+       written after the reset. It fails on release 1.2's RTL and routed
+       netlist and passes on release 1.3's
    * - R3-6
      - ``a_commit_data_held_for_core`` and ``a_grid_data_held_for_core`` were
        worked through the cases above. On release 1.0 they fire when the
@@ -444,7 +461,9 @@ estimate its delay.
        grid after a ring reset that may have cut a ``BIST_START``
      - none
      - No cell, no metal and no base-layer change. It is a change to the
-       Kazoo-DBL interface, section Resets, and leaves R3-5 to software
+       Kazoo-DBL interface, section Resets, and leaves R3-5 to software.
+       Not taken: release 1.3 makes the second fix, and the interface asks
+       no such rule
      - Nothing to lay out. No run covers the rule
    * - R4-3
      - R3-5, second fix: the core holds grid writes while a test is
@@ -479,7 +498,9 @@ estimate its delay.
        between ``bist_running`` and ``bist_select``
      - By hand, slack from sta, with the new cell joined only in sta's
        memory and no wire on its input from the flop. The fix was not
-       written, simulated or laid out, and R3-5 still has no test
+       written, simulated or laid out then. The mapping is wrong, because
+       the netlist builds the write term in four gates and not in
+       ``_1045_`` alone, and R5-1 replaces it
    * - R4-4
      - A spare register for a core-domain fix beside the grid store, worked
        on ``spare_g44_sdff_0`` (162.32, 107.19), in the group that R4-3
@@ -593,3 +614,238 @@ estimate its delay.
        sign-off of release 1.2. Done in the plan. The sign-off's equiv,
        lvs and rtl checks run with the spares in place
      - Found by reasoning. Neither check was run on the layout
+   * - R5-1
+     - The OA21x2 mapping of R4-3 does not equal the RTL. The netlist builds
+       the write term from the no-conflict net ``u_grid_store._0529_`` in
+       four gates, not one:
+
+       * the write gate ``_1045_``, which feeds the macros' CE and WE and
+         ``grid_wr_done``
+       * ``_1043_`` and ``_1674_``, which give the next state of
+         ``write_taken``, with ~``bist_select`` from their own inverter
+         ``rebuffer2307``
+       * the address selects ``_1052_`` and ``_1195_``
+
+       R4-3 gates ``_1045_`` alone. Suppose a ``GRID_WRITE`` is taken
+       while ``requested`` is 1 and no test runs, so that ``grid_wr_req``
+       is 1 from edge T. At the next edge at which its macro is not read,
+       ``_1045_`` is 0, so no word is written and ``grid_wr_done`` stays 0,
+       but ``write_taken`` loads 1. From then on ``_1044_``, which takes
+       ~``write_taken``, holds the write gate at 0. ``grid_wr_req`` and
+       ``write_taken`` keep each other at 1, ``grid_ack`` never rises and
+       ``GRID_PENDING`` stays 1. Every later ``GRID_WRITE`` is answered
+       ``BUSY`` until a core reset, which sets ``LOST``, and the word is
+       never written. No ring reset is needed: a ``BIST_START`` during a
+       frame and a ``GRID_WRITE`` before the frame ends are enough. While
+       the write is held, the address pins of its macro read 0 instead of
+       ``grid_rd_addr``. The macro is disabled then, but an equivalence
+       check at the macro pins fails there too
+     - serious
+     - Done in release 1.3 as proposed: one AND3x1 on the no-conflict term,
+       which also carries R5-2's term. ``spare_g44_and3_0`` at (161.30, 107.19) takes A from
+       ``u_grid_store._0529_``, B from ``u_mbist._042_`` (QN of
+       ``requested``, flop 16.5 um away) and C from ``u_cdc._0578_`` (QN of
+       ``bist_start``, flop 16.3 um away). Its Y takes all four loads of
+       ``_0529_`` (``_1043_``/A1, ``_1045_``/B, ``_1052_``/A3 and
+       ``_1195_``/A2), each within 4 um, and ``net2306`` stays on
+       ``_1045_``/C. The AND3x1 has no tied input, and the group's OA21x2
+       stays free. With R5-2's RTL it equals the RTL on every target in
+       every state, in reset and with ``test_mode`` at 0 and 1. Figures
+       from run 009's parasitics, with the gate joined in memory:
+
+       * SS: the worst path through the gate reaches ``addr_in[3]`` of the
+         odd macro with +311.9 ps (+340.6 ps before). Each macro pin's
+         worst slack moves by 0.1 ps or less, and the D input of
+         ``write_taken`` has +524.7 ps.
+       * SS: the worst path from ``requested`` goes from +209.8 ps to
+         +175.6 ps with 3.5 fF of estimated wire.
+       * FF: hold from ``requested`` to the odd macro's address pins is
+         +19.6 ps (+21.4 ps before). The scan link from the QN of
+         ``bist_start`` to ``u_coef_interp.last_column[4]``/SI has
+         +14.5 ps in the func mode.
+     - The cone check above, outside the testbench. An RTL run cannot show
+       the fault, since the RTL is right. The sign-off proves the laid-out
+       netlist equal to release 1.3's RTL (equiv and rtl), and its
+       gate-level runs of ``test=resets`` step 28 on that netlist must see
+       the first ``GRID_WRITE`` after the ring reset land after the test,
+       with ``GRID_PENDING`` falling and the retried words answered ``OK``.
+       With R4-3's mapping ``GRID_PENDING`` would never fall. A gate-level
+       run of step 28 on a netlist with R4-3's mapping is recorded with
+       release 1.3's sign-off run
+   * - R5-2
+     - The RTL leaves two core edges between the take of a test and
+       ``requested``. ``bist_take`` sets ``bist_start`` at edge E0, and
+       ``requested`` rises only at E1. Take a grid request at E0 too.
+       ``grid_wr_req`` is then 1 from E0 with ``requested`` and
+       ``bist_select`` still 0, so with no frame reading, the word is
+       written at E1 and the test that starts at E2 clears it.
+       ``GRID_PENDING`` falls as usual, so software sees nothing. Both
+       requests are taken at one edge when ``BIST_START`` and then
+       ``GRID_WRITE`` are made while ``core_clk`` is stopped. Both are
+       answered ``OK``, both are raised on the ring side, and both wait in
+       the first stage of the same synchronizer. With ``core_clk`` running,
+       a ``GRID_WRITE`` made after a ``BIST_START`` is raised at least 21
+       ring cycles later. After a reset of either domain, ``GRID_WRITE`` is
+       refused until the probes are answered, while a ``BIST_START`` held
+       meanwhile is raised as soon as they are. In both cases the test is
+       taken first
+     - serious
+     - Done in release 1.3 as proposed: ``assign bist_requested = requested
+       | bist_start;`` in ``kdb_mbist``. ``bist_start`` is 1 from E0 to E1 and ``requested``
+       from E1 to the edge at which ``bist_select`` rises, so the hold has
+       no gap from the take to the end of the test. In metal, the QN of
+       ``u_cdc.bist_start`` is the third input of R5-1's AND3x1, so no
+       further cell is needed
+     - ``test=resets`` step 33 of the draft makes ``BIST_START`` and then
+       ``GRID_WRITE`` with ``core_clk`` stopped and no frame in flight,
+       then starts the clock. The next frame must show the word after the
+       test. On the working-tree RTL the step fails at output (frame 41,
+       y 0, x 0), with tdata 0439 against 0e99 expected, which is the
+       model's value with the word cleared. With the change above, all
+       twelve runs pass
+   * - R5-3
+     - A grid write now waits for the end of the frame in flight whenever
+       a test is requested. A frame that never ends keeps ``requested`` at
+       1 (a source stopped after some lines, or ``m_axis_tready`` held
+       low). The first ``GRID_WRITE`` is then taken and held,
+       ``GRID_PENDING`` stays 1, and every later one is answered ``BUSY``
+       with no bound. Without a ring reset, ``BIST_PENDING`` shows the
+       cause. After the ring reset of R3-5 it reads 0. Software that loads
+       the grid and waits for ``GRID_PENDING`` before it restarts its
+       source then waits for ever. Release 1.2 wrote those words, and the
+       test cleared them later. ``COMMIT`` and ``STATUS`` reads are not
+       held, and a core reset ends the wait and sets ``LOST``
+     - minor
+     - Done as proposed in the Kazoo-DBL interface, section Resets. A ``GRID_WRITE`` made while a
+       test is requested or runs is written after the test, and the test
+       waits for the frame in flight. After a ring reset that may have cut
+       a ``BIST_START``, software lets the frame in flight end, or resets
+       the core, before it waits on ``GRID_PENDING``. No design change
+     - Step 28 holds a frame after its first pixel and then offers the
+       rest. It shows the hold but not the unbounded case. No step covers
+       it, and a software rule needs none
+   * - R5-4
+     - After a ring reset, software still cannot tell that a test is still
+       to run, which is the second half of R3-5. ``BIST_PENDING`` reads 0
+       while ``requested`` is 1, and ``BIST_DONE`` later rises with no
+       ``BIST_START`` since the reset. In the same way, ``GRID_PENDING``
+       falls with the fence while a write taken before the reset is still
+       held in the core (``grid_wr_req`` 1, ring side cleared). This
+       breaks the interface's rule that the word is in the macro when
+       ``GRID_PENDING`` reads 0 again. In release 1.2 this lasted as long
+       as a running test. It now also covers the rest of the frame in
+       flight. Writes keep their order, because the next request is taken
+       only once ``grid_wr_req`` has fallen
+     - minor
+     - Done as proposed in the Kazoo-DBL interface, section Resets and
+       the ``STATUS`` table, which state that after a ring reset ``GRID_PENDING`` at
+       0 means only that a new ``GRID_WRITE`` is accepted, and that a
+       ``BIST_DONE`` can come from a test requested before the reset.
+       Showing ``requested`` in ``STATUS`` needs a new crossing, which the
+       spares cannot take
+     - Step 30 (ring reset during the test) checks the held word and
+       ``GRID_PENDING`` falling with the fence, and step 28 checks
+       ``BIST_DONE`` after the reset. No step holds a taken write across a
+       ring reset while the test is still only requested
+   * - R5-5
+     - The documents still describe release 1.2:
+
+       * The Kazoo-DBL interface keeps the software rule of section Resets,
+         stated for both releases and covered by no run. Its table in
+         section Requests that meet has only "Grid write during BIST".
+       * The Kazoo-DBL specification lists R3-5 among the open cases
+         (section Verification) and plans a gate or two for the fix
+         (section Spare cells).
+       * R3-5 reads "Open". R4-3 gives write_fire as one AND3 and maps the
+         fix onto it.
+     - minor
+     - Done: the interface states the hold of R5-3 and R5-4 in place of
+       the software rule, R3-5 is closed by R5-1 and R5-2, and R4-3 notes
+       that R5-1 replaces its mapping
+     - Nothing to run
+   * - R5-6
+     - In the testbench's idle rule, a ``GRID_WRITE`` holds the SRAMs busy
+       for 128 cycles, and a ``BIST_START`` for 2,816 cycles counted
+       outside frames. A write held behind a requested test now lands
+       about 2,575 cycles after the frame's last output, about 240 cycles
+       inside the BIST hold. Two tests back to back push it, and the
+       second test, past the hold. That happens when a ``BIST_START`` made
+       after a ring reset meets ``run_start`` or arrives while the first
+       test runs (Kazoo-DBL interface, section Memory test). The SRAM idle
+       check would then fail on a correct design
+     - minor
+     - Proposed: a ``BIST_START`` made while the BIST hold runs adds a
+       second hold instead of reloading it, and a ``GRID_WRITE`` made then
+       holds until the BIST hold ends, plus 128 cycles. Not done in
+       release 1.3, and listed as open
+     - Found by reading the bench's idle rule. The draft steps do not run
+       two tests back to back, so none of them reaches it
+   * - R5-7
+     - Hand-over and back-to-back requests, with R5-2's term:
+
+       * At ``run_start``, ``requested`` falls and ``bist_select`` rises
+         at one edge, so the hold has no gap.
+       * Between two tests, ``bist_select`` is 0 for one cycle while
+         ``requested`` is 1, so a write waits for the second test (release
+         1.2 wrote it there, and the second test cleared it).
+       * A write that fires at the edge at which the hold rises is a
+         whole one-cycle write.
+       * Without a reset, ``BIST_START`` is answered ``BUSY`` while a test
+         is requested or runs.
+       * After a ring reset, a new ``BIST_START`` merges into a requested
+         test, unless its ``bist_start`` pulse meets ``run_start``, since
+         that register gives the start priority. In that case a second
+         test follows. Either way the writes wait for the last test.
+     - none
+     - No change. The one-test or two-test outcome after a ring reset is
+       the documented case of the Kazoo-DBL interface, section Memory test
+     - Steps 29 and 33. No step makes a second ``BIST_START`` while a
+       test is requested
+   * - R5-8
+     - Resets at each phase:
+
+       * A core reset while a test is requested or runs, or at the
+         hand-over edge, clears ``requested``, ``bist_start``,
+         ``bist_select``, ``grid_wr_req`` and ``write_taken`` together. The held write is dropped, the ring sets ``LOST``,
+         ``BIST_PENDING`` falls, and ``COMMIT`` and ``GRID_WRITE`` are
+         refused until the probes are answered.
+       * A ring reset leaves ``requested`` and a held write in the core.
+         The write lands after the test without an acknowledge (see
+         R5-4).
+       * Take a ``BIST_START`` held in the core's synchronizer by a stopped
+         ``core_clk`` when the ring is reset. The core takes it at its
+         first edges, since ``bist_take`` does not wait for the ring's
+         probe, so ``requested`` is up long before two probe answers can
+         lift the fence. No grid write can therefore be accepted ahead of
+         it.
+     - none
+     - No change
+     - Step 31 (core reset while requested, with the frame and a write
+       held), step 30 (ring reset during the test) and step 28 (ring reset
+       while requested). The stopped-clock case has no new step
+   * - R5-9
+     - Scan and ``test_mode``:
+
+       * write_fire reaches only the D inputs of ``write_taken`` and
+         ``grid_wr_done`` and the macro ports. In shift, SE selects SI and
+         ``test_mode`` disables the macros.
+       * In capture, with ``test_mode`` at 1 and ``scan_en`` at 0, the
+         reset comes from the port, and R5-1's AND3x1 equals the RTL in
+         those states too.
+       * R4-3's OA21x2 would have left A2 tied low, so its stuck-at-0
+         fault could not be detected. The AND3x1 uses all three inputs.
+       * The new loads sit on the QN nets of ``requested`` (its chain link
+         runs through ``hold5149``) and ``bist_start``, which feeds
+         ``u_coef_interp.last_column[4]``/SI directly. The extra load can
+         only slow these links, and the second has +14.5 ps of hold at FF
+         in the func mode.
+       * Entering scan with a test requested opens every clock gate, so the
+         banks without reset load meanwhile. The resets that follow any
+         scan test clear the test and the held write.
+     - none
+     - No change. The metal stage times the shift mode on the laid-out
+       change, and read +21.1 ps of hold at FF on the link from
+       ``bist_start``, and the sign-off times every mode
+     - Step 32 raises and drops ``test_mode`` and ``scan_en`` with a test
+       requested and a frame held, and no shifting is done at RTL. Chain
+       hold in shift is not covered

@@ -38,7 +38,8 @@ across a ring reset (Kazoo-DBL interface, section Resets). In scan shift both po
 Boundary timing is counted from the mean clock arrival at the block's port
 registers. That arrival is the reference to balance against at the top. The
 clock insertion delays of release 1.2 (run 009), from the clock port to the
-registers, are:
+registers, are below. Release 1.3 keeps release 1.2's clock tree, which the
+sign-off's frozen check holds, so they stand for it too.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +256,10 @@ Test
   case for chains 0 to 6 when each pipe has its own ``core_clk``.
 * ``test_mode`` is 1 throughout the scan test. ``scan_en`` is 1 to shift and 0
   to capture. In functional use both are tied to 0.
+* After a scan test both domains are reset, and every register without a
+  reset (Kazoo-DBL interface, section Registers) holds what the shift left
+  in it, so software programs the configuration again before its
+  ``COMMIT``, as after power-up.
 * With ``test_mode`` at 1 the reset ports act on their domains directly, and
   every SRAM is held disabled, so the SRAM read registers capture unknown
   data and the test program must treat them as unknown. The 8 catch flops of
@@ -312,6 +317,28 @@ Views
 ``build/kazoo_dbl/views``, and reads each one back. The LEF abstract and the
 two Liberty models are also kept in the repository under ``views/``, and the
 sign-off holds them equal to the ones just built.
+
+Release 1.3 is a metal-only change of the release 1.2 base. It fixes the
+grid cleared by a memory test that the core took before a ring reset
+(Kazoo-DBL design review, R3-5) with one spare AND3 of group g44, which
+holds grid writes while a test is requested. For the chip this means:
+
+* Masks. Only metal and via layers change: M2 to M5 and V1 to V4. Every
+  front-end layer, M1 and V0 are release 1.2's, so the base wafers of
+  release 1.2 take the change. The mask-change list, from a layer-by-layer
+  XOR of the two GDS files, is in the run record of release 1.3 in runs/.
+* Pins. Nothing changes: the sign-off holds the LEF abstract equal to
+  release 1.2's, which is release 1.1's.
+* Views. The Liberty models, the netlists, the SPEF and the GDS are new and
+  replace release 1.2's. The cells, their places and the clock tree are
+  release 1.2's, so the clock insertion delays of section Clocks stand.
+* Software. A ``GRID_WRITE`` taken by the core while a test is requested
+  or running is written after the test, and ``GRID_PENDING`` stays 1 until
+  then, so the next ``GRID_WRITE`` is answered ``BUSY`` for up to the rest
+  of the frame in flight and about 2,570 ``core_clk`` cycles of the test.
+  Software repeats a ``BUSY`` write as before, and need not wait for
+  ``BIST_DONE`` after a ring reset (Kazoo-DBL interface, section Memory
+  test).
 
 Release 1.2 is a new base layout of release 1.1's function with spare cells
 (Kazoo-DBL specification, section Spare cells). Nothing changes at the pins:

@@ -433,8 +433,9 @@ Software writes every register from 0x04 to 0x17 before the first
        reads 0 again the word is in the macro. A word that the core takes
        while a test is requested or running is written after the test, and
        this bit stays 1 until then (section Memory test). Also 1 after a
-       reset of either domain until the core has answered the probes
-       (section Resets)
+       reset of either domain until the core has answered the probes. A
+       ring reset clears it while such a word can still be held in the
+       core (section Resets)
    * - 2
      - ``BIST_PENDING``
      - RO
@@ -780,6 +781,19 @@ answered ``BUSY``. The result of the test then reaches ``STATUS``. Software
 loads the grid as after any other reset and needs no rule of its own.
 Releases 1.0 to 1.2 wrote those words at once, and the test cleared them.
 ``test=resets`` step 28 covers this case, and fails on release 1.2.
+
+Two limits of that hold remain, and software must allow for them:
+
+* The test waits for the frame in flight, so a frame that never ends (a
+  source stopped after some lines, or ``m_axis_tready`` held low) holds the
+  grid write for as long. After a ring reset that may have cut a
+  ``BIST_START``, software lets the frame in flight end, or resets the core,
+  before it waits on ``GRID_PENDING``.
+* After a ring reset ``GRID_PENDING`` at 0 means only that a new
+  ``GRID_WRITE`` is accepted. A word that the core took before the reset
+  can still be held behind a test, and it is written after the test, ahead
+  of any later word. A ``BIST_DONE`` after a ring reset can come from a test
+  requested before it.
 
 After a reset of either domain that may have cut a request, software reads
 ``STATUS`` and repeats the request. A grid that may hold a cut test pattern is

@@ -902,6 +902,34 @@ with ``spare_gNN_tielo`` and ``spare_gNN_tiehi`` for the tie cells and
 ``spare_gNN_low`` and ``spare_gNN_high`` for their nets. Groups are numbered
 over the grid from the south-west.
 
+In use
+~~~~~~
+
+Release 1.3 takes one spare, in metal alone, for the grid writes held while
+a memory test is requested (Kazoo-DBL design review, R3-5). The base builds
+the write enable from the grid store's no-conflict term
+(``u_grid_store._0529_``) in four gates, so the spare gates that term rather
+than the write gate alone (design review R5-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Spare
+     - Pins
+     - Function
+   * - ``spare_g44_and3_0``
+     - A, B, C from their tie net, Y
+     - A takes ``u_grid_store._0529_``, B and C the QN nets of
+       ``u_mbist.requested`` and ``u_cdc.bist_start``, and Y drives the
+       term's four loads on the new net ``u_grid_store.eco_write_allowed``
+
+``flow/used_spares.csv`` lists the spares in use, and the spare-cell report
+fails on a spare whose input has left its tie net without a row there. The
+inventory for the next fix is every other spare: 927 cells, among them 115
+AND3x1 (one of them in group g44) and every kind of section Mix in each of
+the 58 groups.
+
 Power
 ~~~~~
 
@@ -1296,11 +1324,16 @@ against the model and is selected by ``+test=NAME``.
        word held before the reset and the first one after it must both land.
        Step 31 resets the core while the test is requested, which must drop
        the frame, the test and the held word, set ``LOST`` and leave the grid
-       as it was. Step 32 raises and drops ``test_mode`` and ``scan_en``
-       while the test is requested, holds a write after it and resets both
-       domains, after which no test may run. The bench cannot shift, since
-       the chains are stitched by the layout flow, so the flops keep their
-       state through it. Step 33 makes a ``BIST_START`` and a ``GRID_WRITE``
+       as it was. Step 32 raises ``test_mode`` and ``scan_en`` while the
+       test is requested and a frame is held, drops ``scan_en`` and resets
+       both domains while ``test_mode`` is still 1, as a scan test ends.
+       After that no test may run, the grid must be as it was, and a word
+       sent again must land at once. The bench cannot shift at RTL, since
+       the chains are stitched by the layout flow, but at gate level
+       ``scan_en`` shifts every chain. The bench therefore judges neither
+       the stream output nor the ring from the shift to the resets, and the
+       step programs the registers again before its ``COMMIT``, as software
+       must after a scan test. Step 33 makes a ``BIST_START`` and a ``GRID_WRITE``
        with ``core_clk`` stopped, so that the core takes both in one cycle,
        and the word must land after the test
    * - ``wide``
@@ -1436,9 +1469,9 @@ These cases stay open:
   sees only the ports and the SRAM enables at idle. No testbench run counts
   or bounds them. The runs check
   only the outputs at those widths against the model.
-* The bench cannot shift the scan chains, so step 32 checks only that
-  ``test_mode`` and ``scan_en`` leave a requested test as it was, and that
-  the resets after scan clear it.
+* The bench cannot shift the scan chains at RTL, and judges no port from a
+  shift to its resets, so step 32 checks only that the resets that end a
+  scan test clear a requested test and leave the grid as it was.
 
 The findings of the plan review and the runs that cover them are listed in
 the Kazoo-DBL design review.
