@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import gzip
 import os
 import re
@@ -12,7 +13,7 @@ MIN_ANNOTATED = 0.95
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 UNITS = ["u_stream_in", "u_line_buffer", "u_window", "u_coef_interp", "u_mult_array", "u_noise_ctrl", "u_stream_out",
          "u_regs", "u_cdc", "u_mbist", "u_ring_node", "u_grid_store", "u_line_timing",
-         "clock_tree", "repair", "spare", "top_level"]
+         "clock_tree", "repair", "spare", "spare_in_use", "top_level"]
 CLOCK_CLASSES = {
     "trunk": "trunk buffers, port to the gates",
     "gate": "clock gates",
@@ -278,6 +279,16 @@ def breakdown_tables(rows):
     return full, short
 
 
+def used_spares(path):
+    if not path:
+        return []
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if rows and "instance" not in rows[0]:
+        raise SystemExit(f"{path}: no instance column")
+    return [row["instance"] for row in rows]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the three workload windows.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -286,6 +297,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--activity", required=True, help="folder with one VCD a window")
     parser.add_argument("--reports", required=True)
+    parser.add_argument("--used-spares", default="", help="list of the spares that a fix has taken")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -308,7 +320,8 @@ def main():
             os.remove(f"{args.reports}/{name}")
     environment = dict(os.environ, POWER_DEF=args.def_file, POWER_SPEF=args.spef, POWER_SDC=args.sdc,
                        POWER_PARASITICS=args.parasitics, POWER_ACTIVITY=args.activity,
-                       POWER_REPORTS=args.reports, POWER_WINDOWS=" ".join(WINDOWS))
+                       POWER_REPORTS=args.reports, POWER_WINDOWS=" ".join(WINDOWS),
+                       POWER_USED_SPARES=" ".join(used_spares(args.used_spares)))
     log_path = f"{args.reports}/openroad.log"
     try:
         with open(log_path, "w") as log:
@@ -394,7 +407,8 @@ def main():
             item(f"{window} ratio", False, "no figure to compare")
 
     # SPARE CELLS
-    # Their inputs are tied, so they should draw leakage and nothing else.
+    # Spares that no fix has taken keep their inputs tied, so they should draw
+    # leakage and nothing else. Those in use count apart.
     for window in WINDOWS:
         if window not in breakdowns:
             item(f"{window} spare cells", False, "no breakdown")

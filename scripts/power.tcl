@@ -47,10 +47,13 @@ report_parasitic_annotation
 # straight from the trunk, and those registers, are ungated.
 # Spare registers have their clock pins tied low and are left out.
 set block [ord::get_db_block]
+set used_spares $::env(POWER_USED_SPARES)
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock] && ![string match spare_* [[$iterm getInst] getName]]} {
+  set inst_name [[$iterm getInst] getName]
+  if {![[[$iterm getInst] getMaster] isBlock]
+      && (![string match spare_* $inst_name] || $inst_name in $used_spares)} {
     dict set clock_pins $iterm 1
   }
 }
@@ -123,7 +126,8 @@ puts "clock network: [array size clock_class] tree cells and gates, [array size 
 
 # CELL GROUPS
 # Units are the top-level instance prefixes. Cells that the tree builder and
-# the timing repair name for themselves are kept apart, and so are the spares.
+# the timing repair name for themselves are kept apart, and so are the spares
+# and the spares that a fix has taken.
 set units {u_stream_in u_line_buffer u_window u_coef_interp u_mult_array u_noise_ctrl u_stream_out
            u_regs u_cdc u_mbist u_ring_node u_grid_store u_line_timing}
 set cells {}
@@ -138,6 +142,8 @@ foreach inst [sta::network_leaf_instances] {
   set prefix [lindex [split $name .] 0]
   if {$prefix in $units} {
     set unit $prefix
+  } elseif {$name in $used_spares} {
+    set unit spare_in_use
   } elseif {[string match spare_* $name]} {
     set unit spare
   } elseif {[regexp {^(clkbuf_|clock_leaf|sram_clock)} $name]} {
@@ -185,7 +191,7 @@ proc write_breakdown {window path states_path} {
   puts $states "window $window"
   array set sums {}
   foreach key [concat {{total standard_cells} {vt LVT} {vt SLVT}} \
-                 [lmap unit [concat $units clock_tree repair spare top_level] {list unit $unit}] \
+                 [lmap unit [concat $units clock_tree repair spare spare_in_use top_level] {list unit $unit}] \
                  [lmap class {trunk gate gated_tree gated_register_pins ungated_tree ungated_register_pins} {list clock $class}]] {
     set sums($key) {0 0.0 0.0 0.0}
   }
