@@ -127,3 +127,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,651
      - 010_signoff.rst
+   * - 011
+     - 02a9e43
+     - Release 1.3: metal-only change of the 1.2 base, whole sign-off with --record and --release (SIGNOFF PASS), views; base equal to 009
+     - +33.4 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 5 nets routed again
+     - 0
+     - 7,651
+     - 011_release.rst

@@ -15,11 +15,11 @@ kazoo_dbl,exceptions,9
 kazoo_dbl,hold_slack_ns,0.009535
 kazoo_dbl,max_delays_ns,10.909
 kazoo_dbl,period_ns,0.909
-kazoo_dbl,power_mw,64.2932
+kazoo_dbl,power_mw,64.2935
 kazoo_dbl,setup_slack_ns,0.033422
-kazoo_dbl,synth_cells,41454
+kazoo_dbl,synth_cells,41659
 kazoo_dbl,timed_endpoints,55628
-kazoo_dbl,wire_length_um,405198
+kazoo_dbl,wire_length_um,405234
 kazoo_dbl_eco1,bench_cycles,51913
 kazoo_dbl_eco1,bench_full_end_ns,21593
 kazoo_dbl_eco1,bench_full_start_ns,13460
