@@ -3,7 +3,7 @@
 # open viewer, run headless) come from the tools' make include.
 
 LAYOUT_DIR      ?= build/kazoo_dbl
-LAYOUT_NETLIST  ?= $(BASE_NETLIST)
+LAYOUT_NETLIST  ?= $(SYNTH_NETLIST)
 LAYOUT_SDC      ?= constraints/kazoo_dbl_func.sdc
 LAYOUT_SETTINGS := flow/settings.tcl
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
@@ -75,9 +75,8 @@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 
 # ECO
 # Repairs on the extracted design what the estimates left. The leakage
-# recovery script is an input once it exists. The base ends here, and the
-# metal-only change of release 1.3 (flow/metal_eco.mk) is the final stage.
-FINAL_STAGE = 8_metal_eco
+# recovery script is an input once it exists.
+FINAL_STAGE = 7_eco
 
 $(LAYOUT_DIR)/7_eco.odb: $(call stage_inputs,7_eco,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_SDC) $(wildcard flow/leakage_recovery.tcl))
 	$(call run_layout_stage,7_eco,7_eco)

@@ -13,7 +13,7 @@ CHECK_SPEF    ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE).spef)
 SCAN_CHAINS   ?= $(LAYOUT_DIR)/scan_chains.txt
 
 .PHONY: project-checks scan-shift-sim xprop-sim power sram-duty design-targets spare-report
-project-checks: scan-shift-sim xprop-sim power sram-duty design-targets spare-report mask-changes
+project-checks: scan-shift-sim xprop-sim power sram-duty design-targets spare-report
 
 # CELL MODELS
 # The kit models RVT cells only. The same behaviour serves the LVT and SLVT

@@ -7,7 +7,7 @@ from built_files import make_variable
 SPARE = "spare_g44_and3_1"
 PIN = "A"
 TIE_NET = "spare_g44_low"
-NET = "u_mbist._042_"
+NET = "core_rst_n"
 
 
 def net_span(text, nets, name):
@@ -28,7 +28,7 @@ def main():
 
     # JOIN
     # One input of a spare that the used-spare list does not name leaves its
-    # group's tie net for the request net that the listed fix also takes.
+    # group's tie net for a port net, whose name survives every synthesis.
     # Wires stay as they are, so only the connection lists change.
     pin = f"( {SPARE} {PIN} )"
     start, end = net_span(text, nets, TIE_NET)

@@ -2,53 +2,13 @@ include = "signoff/kazoo_dbl.limits.toml"
 name = "kazoo_dbl"
 design = "design.json"
 
-# Release 1.3 is a metal-only change of the release 1.2 base. The base is
-# laid out from release 1.2's RTL, and the metal stage joins spare cells to
-# it. The synthesized netlist is release 1.3's RTL, against which the
-# equivalence of the final netlist is proved.
 [files]
 synth = "build/kazoo_dbl/1_synth.v"
-def = "build/kazoo_dbl/8_metal_eco.def"
-gds = "build/kazoo_dbl/8_metal_eco.gds"
+def = "build/kazoo_dbl/7_eco.def"
+gds = "build/kazoo_dbl/7_eco.gds"
 
-# METAL-ONLY CHANGE
-# Every cell of the base keeps its master and place, fill included, and so
-# do the pins, the outline and the clock tree. Only metal and via layers may
-# differ.
-# The start is the base's routed DEF, since the sign-off cannot read the
-# layout tool's database of a newer schema.
-[frozen]
-start = "build/kazoo_dbl/7_eco.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 joins spare cells of the release 1.2 base in metal alone"
-
-# The plan joins one spare AND3. Its output net to the grid store's four
-# write-enable loads is new, its three inputs join existing nets, and the
-# spare group's tie net loses them, so 4 or 5 nets are routed again, by
-# whether the new net is counted.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-min = 4
-max = 5
-
-# TIMING MARGINS
-# Those of releases 1.0 to 1.2, held in every mode
+# GOALS
+# Timing margins of releases 1.0 to 1.3, held in every mode
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.020
@@ -72,6 +32,21 @@ min = 0.006
 [[goal]]
 figure = "hold_slack_bist_FF_ns"
 min = 0.006
+
+# Release 1.4 recovers power and must not give any back. The bounds are
+# release 1.3's figures (run 011). The standard-cell targets at SS come from
+# the project's power check, since the sign-off's power counts the macros.
+[[goal]]
+figure = "power_mw"
+max = 64.29
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.507
+
+[[goal]]
+figure = "clock_power_mw"
+max = 2.098
 
 # MODES
 [[mode]]
@@ -149,9 +124,8 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # HAND-OFF VIEWS
-# The abstract equals release 1.2's, which is release 1.1's, so the chip
-# takes the change at the same pins and outline. The models are release
-# 1.3's.
+# The abstract equals release 1.1's, so the chip takes the new base at the
+# same pins and outline. The models are release 1.4's.
 [[rebuilt]]
 committed = "views/kazoo_dbl.lef"
 built = "build/kazoo_dbl/views/kazoo_dbl.lef"
@@ -364,12 +338,3 @@ build = "python3 tests/faults/spare_used_unlisted.py"
 command = "make spare-report"
 says = "FAIL used spares"
 needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.def"]
-
-# One standard cell moved in the change's GDS, which a metal-only change
-# must never show.
-[[fault]]
-name = "eco_cell_moved"
-build = "python3 tests/faults/eco_cell_moved.py"
-command = "make mask-changes"
-says = "FAIL base layers"
-needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.def", "build/kazoo_dbl/*.gds", "build/kazoo_dbl/*.v"]
