@@ -27,7 +27,15 @@ CLOCK_PARTS = {
     "below the gates": ["gated_tree", "gated_register_pins"],
     "ungated branches": ["ungated_tree", "ungated_register_pins"],
 }
-VT_FLAVORS = ["LVT", "SLVT"]
+CELL_GROUPS = {
+    "register": "registers",
+    "combinational": "combinational logic",
+    "clock_network": "clock network",
+    "sram_interface": "SRAM interface",
+    "spare": "spare cells",
+}
+VT_FLAVORS = ["RVT", "LVT", "SLVT"]
+VT_SUFFIXES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}   # master name ending _ASAP7_75t_<suffix>
 KINDS = ["switching", "internal", "leakage"]
 MATCH_TOLERANCE = 1e-3                          # relative, breakdown total against the report
 # The timer gives pin duties to three decimals only, so each cell's states
@@ -81,12 +89,13 @@ def read_breakdown(path, window):
             raise ValueError(f"{path}: unparsed line '{line}'") from None
         rows[words[0], words[1]] = row
     expected = ([("total", "standard_cells")] + [("unit", unit) for unit in UNITS] +
-                [("clock", name) for name in CLOCK_CLASSES] + [("vt", vt) for vt in VT_FLAVORS])
+                [("clock", name) for name in CLOCK_CLASSES] + [("vt", vt) for vt in VT_FLAVORS] +
+                [("group", group) for group in CELL_GROUPS])
     missing = [" ".join(key) for key in expected if key not in rows]
     if missing:
         raise ValueError(f"{path}: no row for {', '.join(missing)}")
     total = rows["total", "standard_cells"]["total"]
-    for view, names in (("unit", UNITS), ("vt", VT_FLAVORS)):
+    for view, names in (("unit", UNITS), ("vt", VT_FLAVORS), ("group", CELL_GROUPS)):
         added = sum(rows[view, name]["total"] for name in names)
         if abs(added - total) > MATCH_TOLERANCE * total:
             raise ValueError(f"{path}: {view} rows add up to {added:.4f} mW, not the total {total:.4f} mW")
@@ -197,14 +206,17 @@ def read_states(path, window, library):
     for line in lines[1:-1]:
         words = line.split()
         try:
-            if len(words) not in (6, 7):
+            if len(words) not in (7, 8):
                 raise ValueError
-            name, master, unit, vt, clock = words[:5]
-            reported = float(words[5])
+            name, master, unit, vt, clock, group = words[:6]
+            reported = float(words[6])
             duties = {pin: float(duty) for pin, duty in
-                      (entry.split("=") for entry in (words[6].split(",") if len(words) == 7 else []))}
+                      (entry.split("=") for entry in (words[7].split(",") if len(words) == 8 else []))}
         except ValueError:
             raise ValueError(f"{path}: unparsed line '{line}'") from None
+        suffix = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
+        if suffix and VT_SUFFIXES.get(suffix.group(1)) != vt:
+            raise ValueError(f"{path}: {name} ({master}) is counted as {vt}")
         cell = library.get(master)
         if cell is None or not has_states(cell):
             if cell is None and reported != 0.0:
@@ -222,7 +234,8 @@ def read_states(path, window, library):
         totals["timer"] += 1e3 * reported
         totals["repeated"] += 1e3 * timer
         totals["states"] += 1e3 * weighted
-        keys = [("total", "standard_cells"), ("unit", unit), ("vt", vt)] + ([("clock", clock)] if clock != "-" else [])
+        keys = [("total", "standard_cells"), ("unit", unit), ("vt", vt), ("group", group)]
+        keys += [("clock", clock)] if clock != "-" else []
         for key in keys:
             changes[key] = changes.get(key, 0.0) + change
     if abs(totals["repeated"] - totals["timer"]) > SUM_TOLERANCE * totals["timer"]:
@@ -268,13 +281,21 @@ def breakdown_tables(rows):
     classes = [(f"  {label}", count("clock", [name]), pick("clock", [name])) for name, label in CLOCK_CLASSES.items()]
     units = [(unit, count("unit", [unit]), pick("unit", [unit])) for unit in UNITS]
     flavors = [(f"leakage {vt}", count("vt", [vt]), pick("vt", [vt], "leakage")) for vt in VT_FLAVORS]
+    groups = []
+    for group, label in CELL_GROUPS.items():
+        groups.append((label, count("group", [group]), pick("group", [group])))
+        groups += [(f"  {kind}", None, pick("group", [group], kind)) for kind in KINDS]
 
-    note = ["The kind, unit and threshold voltage views each add up to the standard-cell total. The clock rows",
-            "are a part of it and are counted in the unit rows as well. A register's clock pin is charged with",
-            "the register's internal power while its other pins are held still. Leakage states are weighted",
-            "by the duties of each cell's inputs, and of a sequential cell's outputs too.", ""]
+    note = ["The kind, unit, threshold voltage and group views each add up to the standard-cell total. The",
+            "clock rows are a part of it and are counted in the unit rows as well. A register's clock pin is",
+            "charged with the register's internal power while its other pins are held still. Leakage states",
+            "are weighted by the duties of each cell's inputs, and of a sequential cell's outputs too.", ""]
+    group_note = ["Each cell is in one group, taken in this order: unused spares, clock tree cells and gates,",
+                  "registers, cells on a net that reaches a macro's signal pin together with the hold buffers",
+                  "chained in front of them, and the rest. Registers include their clock pins.", ""]
     full = (table("Standard cells by kind (mW)", kinds + total) + table("Clock network (mW)", parts + classes) +
-            note + table("Units (mW)", units) + table("Leakage by threshold voltage (mW)", flavors))
+            note + table("Units (mW)", units) + table("Leakage by threshold voltage (mW)", flavors) +
+            table("Cell groups (mW)", groups) + group_note)
     short = table("Breakdown at SS (mW)", kinds + parts + flavors)
     return full, short
 

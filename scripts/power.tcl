@@ -124,6 +124,46 @@ if {$unreached != 0} {
 }
 puts "clock network: [array size clock_class] tree cells and gates, [array size register_class] registers"
 
+# SRAM INTERFACE
+# Cells on a net that reaches a macro's signal pin, and the hold buffers
+# chained in front of them. Clock cells are taken by the clock network first.
+set sram_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        dict set sram_cells [$other getInst] 1
+      }
+    }
+  }
+}
+set pending [dict keys $sram_cells]
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && ![dict exists $sram_cells $driver]} {
+        dict set sram_cells $driver 1
+        lappend pending $driver
+      }
+    }
+  }
+}
+
 # CELL GROUPS
 # Units are the top-level instance prefixes. Cells that the tree builder and
 # the timing repair name for themselves are kept apart, and so are the spares
@@ -153,9 +193,23 @@ foreach inst [sta::network_leaf_instances] {
   } else {
     set unit top_level
   }
-  set vt [expr {[string match *_ASAP7_75t_SL [$master getName]] ? "SLVT" : "LVT"}]
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> suffix]} {
+    error "[$master getName] has no threshold voltage in its name"
+  }
+  set vt [dict get {R RVT L LVT SL SLVT} $suffix]
   set clock [expr {[info exists clock_class($db_inst)] ? $clock_class($db_inst) : ""}]
-  lappend cells [list $inst $unit $vt $clock]
+  if {$unit eq "spare"} {
+    set group spare
+  } elseif {$clock ne ""} {
+    set group clock_network
+  } elseif {[info exists register_class($db_inst)]} {
+    set group register
+  } elseif {[dict exists $sram_cells $db_inst]} {
+    set group sram_interface
+  } else {
+    set group combinational
+  }
+  lappend cells [list $inst $unit $vt $clock $group]
   if {[info exists register_class($db_inst)]} {
     lappend registers [list $inst $register_class($db_inst)]
   }
@@ -190,15 +244,17 @@ proc write_breakdown {window path states_path} {
   set states [open $states_path w]
   puts $states "window $window"
   array set sums {}
-  foreach key [concat {{total standard_cells} {vt LVT} {vt SLVT}} \
+  foreach key [concat {{total standard_cells} {vt RVT} {vt LVT} {vt SLVT}} \
+                 [lmap group {register combinational clock_network sram_interface spare} {list group $group}] \
                  [lmap unit [concat $units clock_tree repair spare spare_in_use top_level] {list unit $unit}] \
                  [lmap class {trunk gate gated_tree gated_register_pins ungated_tree ungated_register_pins} {list clock $class}]] {
     set sums($key) {0 0.0 0.0 0.0}
   }
   foreach entry $cells {
-    lassign $entry inst unit vt clock
+    lassign $entry inst unit vt clock group
     set values [lrange [sta::instance_power $inst $scene] 0 2]
     add_power sums [list total standard_cells] $values
+    add_power sums [list group $group] $values
     add_power sums [list unit $unit] $values
     add_power sums [list vt $vt] $values
     if {$clock ne ""} {
@@ -210,8 +266,8 @@ proc write_breakdown {window path states_path} {
         lappend duties [get_property $pin lib_pin_name]=[lindex [get_property $pin activity] 1]
       }
     }
-    puts $states [format "%s %s %s %s %s %.6e %s" [get_full_name $inst] [get_property $inst ref_name] $unit $vt \
-                    [expr {$clock eq "" ? "-" : $clock}] [lindex $values 2] [join $duties ,]]
+    puts $states [format "%s %s %s %s %s %s %.6e %s" [get_full_name $inst] [get_property $inst ref_name] $unit $vt \
+                    [expr {$clock eq "" ? "-" : $clock}] $group [lindex $values 2] [join $duties ,]]
   }
   puts $states end
   close $states

@@ -87,8 +87,9 @@ $(WORKLOAD_DIR)/activity.log: $(WORKLOAD_DIR)/windows.txt $(CHECK_DEF) scripts/a
 # POWER
 # Extracted parasitics come from a SPEF where the layout wrote one, else from
 # extraction of the routed DEF, else from the placement estimate. Each
-# window's power is also broken down by kind, clock network, unit and
-# threshold voltage in $(POWER_DIR)/breakdown.txt.
+# window's power is also broken down by kind, clock network, cell group
+# (registers, logic, SRAM interface, spares), unit and threshold voltage in
+# $(POWER_DIR)/breakdown.txt.
 POWER_DIR        = $(SCRIPTS_OUT)/power
 POWER_PARASITICS ?= $(if $(CHECK_SPEF),spef,$(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),extract,estimate))
 
