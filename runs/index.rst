@@ -137,3 +137,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,651
      - 011_release.rst
+   * - 012
+     - 6c195b1
+     - Power baseline of release 1.3's routed netlist (run 011's layout): the power check by window, group, unit and threshold voltage, the sign-off's power (--only), and the register census
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,651
+     - 012_baseline.rst
