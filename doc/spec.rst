@@ -1001,8 +1001,9 @@ routed netlist of commit 0bd0ce1 has 5,003 SLVT cells of 50,114, which is
 Power
 -----
 
-Power is measured at SS on the routed netlist with extracted parasitics, with
-activity from a simulation of ``test=workload``. The run marks three windows.
+Power is measured at SS 0.63 V 100 C on the routed netlist with extracted
+parasitics, with activity from a simulation of ``test=workload``. The run
+marks three windows.
 
 .. list-table::
    :header-rows: 1
@@ -1025,170 +1026,285 @@ activity from a simulation of ``test=workload``. The run marks three windows.
      - Standard cells at most 40% of full load
 
 A frame's last output leaves at most two line periods and 16 cycles after
-its last input, and the trailing rows before it use the line buffer. Idle therefore
-starts there, not at the frame's last input.
+its last input, and the trailing rows before it use the line buffer. Idle
+therefore starts there, not at the frame's last input.
 
-Both targets rest on the share A of full-load power that does not follow the
-pixel rate: the clock trunk up to the gates, the input register, the frame
-counters, the ring domain and all leakage. Idle power is about A, so A must
-stay below 15%. At partial load the gated logic ticks one cycle in four, so
-partial power is about A + 0.25 (1 - A), which is 36% at A = 15%. Leakage at
-100 C counts in A, which is one reason for the SLVT limit.
+The power check weights each combinational cell's leakage states by the
+duties of its inputs alone, and gives any weight left over to the cell's
+leakage without a condition. The timer weights a state by the duties of
+every pin in its condition, outputs included, which understates the leakage
+of a cell whose output toggles (0.70 mW against 0.95 mW at full load in run
+011). The check breaks every window down by kind, clock network, unit,
+threshold voltage and cell group.
 
-The power check on the routed netlist of commit 0bd0ce1 failed both limits.
-About 2.0 mW of its idle power was the clock power of register banks that
-were clocked every cycle but loaded only on an event. Commit df8f97b gates them
-(section Clock tree), and its routed build meets both limits:
+Release 1.4 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 met every target with little margin. Release 1.4 is laid out
+again, and its power check must give:
 
 .. list-table:: Standard-cell power, SS, ``test=workload`` windows
    :header-rows: 1
-   :widths: 22 30 30 18
+   :widths: 28 24 24 24
 
-   * - Window
-     - Routed netlist of commit 0bd0ce1
-     - Routed build of commit df8f97b
-     - Limit
-   * - Full load
-     - 18.86 mW
-     - 17.62 mW
-     - reference
+   * - Figure
+     - Release 1.3, run 011
+     - Release 1.4 target
+     - Saving needed
+   * - Leakage, every window
+     - 0.949 to 0.958 mW
+     - at most 0.60 mW
+     - 0.36 mW
    * - Idle
-     - 4.26 mW (22.6%)
-     - 2.49 mW (14.1%)
-     - 15%
+     - 2.226 mW (12.9%)
+     - at most 1.70 mW
+     - 0.53 mW
    * - Partial load
-     - 8.07 mW (42.8%)
-     - 6.46 mW (36.6%)
-     - 40%
+     - 6.368 mW (37.0%)
+     - at most 6.00 mW
+     - 0.37 mW
+   * - Full load
+     - 17.197 mW
+     - at most 16.90 mW
+     - 0.30 mW
+   * - Sign-off power, SRAMs included
+     - 64.29 mW
+     - at most 64.29 mW
+     -
 
-Leakage is about 1.12 mW of the 2.49 mW idle power of the routed build of
-commit df8f97b, as the timer gives it. The idle figure is only 0.9% inside its limit.
+The ratio limits of 15% and 40% of full load stay. Sign-off power is the
+sign-off's own figure over the full-load window. It is 64.29 mW both in run
+011 and when run 012 repeated it on the same files.
 
-No line-buffer macro may be enabled on more than half the cycles at full
-rate. SRAM enable duty is counted by the SRAM duty check from the same
-windows as the power (section Memories).
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
 
-Final build
-~~~~~~~~~~~
+Run 012 measured the routed netlist of run 011 again with the group view
+added. Each cell is in one group, taken in the order unused spares, clock
+tree cells and gates, registers (clock pins included), SRAM interface and
+the rest. The SRAM interface is every cell on a net that reaches a macro's
+signal pin, with the hold buffers chained in front of it.
 
-The final build adds the leakage recovery of the ECO stage, which swaps SLVT
-cells to their LVT twins wherever the path keeps 36 ps of setup, and the
-ECO's hold buffers. Its power check (run 005, SS, extracted parasitics) gave:
-
-.. list-table:: Standard-cell power of the final build, run 005
+.. list-table:: Standard-cell power by cell group, release 1.3 (run 012), mW
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 12 18 18 18
 
    * - Group
+     - Cells
      - Full load
      - Idle
      - Partial load
-     - Share of idle
-   * - Sequential
-     - 5.220 mW
-     - 0.660 mW
-     - 2.006 mW
-     - 31%
-   * - Combinational
-     - 9.615 mW
-     - 0.614 mW
-     - 2.838 mW
-     - 29%
+   * - Registers
+     - 8,645
+     - 5.129
+     - 0.665
+     - 1.982
+   * - Combinational logic
+     - 42,159
+     - 9.507
+     - 0.650
+     - 2.979
    * - Clock network
-     - 2.088 mW
-     - 0.864 mW
-     - 1.242 mW
-     - 40%
+     - 719
+     - 2.097
+     - 0.886
+     - 1.263
+   * - SRAM interface
+     - 952
+     - 0.453
+     - 0.014
+     - 0.133
+   * - Spare cells
+     - 927
+     - 0.011
+     - 0.011
+     - 0.011
    * - Standard cells
-     - 16.923 mW
-     - 2.138 mW (12.6%)
-     - 6.085 mW (36.0%)
-     - 100%
-   * - Of which leakage
-     - 0.667 mW
-     - 0.899 mW
-     - 0.681 mW
-     - 42%
+     - 53,402
+     - 17.197
+     - 2.226
+     - 6.368
 
-By unit, the clock tree (0.79 mW), the interpolator (0.30 mW) and the
-multiply array (0.18 mW) lead at idle, and the multiply array (5.20 mW),
-the interpolator (2.74 mW) and the noise stage (2.42 mW) at full load. The
-check writes the whole table by kind, clock-tree part, unit and threshold
-flavor to its reports.
+Leakage is 0.265 mW of the registers' idle figure and 0.629 mW of the
+combinational logic's, which at idle is nearly all leakage.
 
-The leakage row above is the timer's own figure, and it is low at full and
-partial load. The kit's leakage tables depend on the state of every pin of
-a cell, outputs included, and the timer weights each state by the product
-of the duties of all pins in its condition. For a cell whose output toggles
-those weights add up to well under one (0.26 for one full adder of the
-multiply array), and the rest of the time counts no leakage. At idle almost
-every net holds still, so the one state that holds has weight one and the
-figure is right. On 4,000 cells drawn at random, the time spent in each
-state in the dump gave 74.2 uW at full load and 74.0 uW at idle, where the
-timer gave 55.0 and 73.5 uW. The power check therefore weights a
-combinational cell's states by its inputs alone, and gives any weight left
-over the cell's leakage without a condition. Weighted so, leakage is within
-1% at every load, and the flops' leakage rises from 252.8 uW at full load to
-258.8 uW at idle because the gated banks hold other states.
+At idle 1.22 mW of the 2.23 mW is clock power that runs whatever the load:
+the trunk up to the gates (0.42 mW), the gates' clock pins (0.06 mW), and
+the ungated branches (0.38 mW of buffers and 0.36 mW of register clock
+pins). Leakage is the other 0.96 mW. Of the 8,645 registers, 8,223 sit
+behind 77 gates and 422 are clocked every edge (run 012, register census):
 
-.. list-table:: Standard-cell power of release 1.1, run 007, with leakage weighted by state
+.. list-table:: Ungated registers of release 1.3
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 16 10 10 64
 
    * - Kind
-     - Full load
-     - Idle
-     - Partial load
-     - Share of idle
-   * - Switching
-     - 7.289 mW
-     - 0.540 mW
-     - 2.375 mW
-     - 25%
-   * - Internal
-     - 8.968 mW
-     - 0.698 mW
-     - 3.030 mW
-     - 33%
-   * - Leakage
-     - 0.897 mW
-     - 0.904 mW
-     - 0.903 mW
-     - 42%
-   * - Standard cells
-     - 17.154 mW
-     - 2.142 mW (12.5%)
-     - 6.307 mW (36.8%)
-     - 100%
+     - ``core_clk``
+     - ``ring_clk``
+     - Reason
+   * - Input
+     - 139
+     - 0
+     - Input register, its position counters and frame checks, and the
+       line timing's input-side counters, all loaded by the ``s_axis``
+       handshake in the same edge
+   * - Synchronizer
+     - 18
+     - 18
+     - Data and reset synchronizers
+   * - Crossing
+     - 22
+     - 14
+     - Handshake and probe bits of the crossing
+   * - Ring
+     - 0
+     - 20
+     - Ring frame control and status bits
+   * - Trunk
+     - 133
+     - 0
+     - Valid, pointer and control bits that load every cycle or are at most
+       5 bits wide
+   * - Bank gate
+     - 12
+     - 46
+     - BIST mismatch flags, ring byte fields and the BIST result
 
-Release 1.1 adds two gates in the ring domain and changes no activity of the
-workload, so these figures apply to release 1.0 as well. The partial ratio
-is 36.8% against its limit of 40%, and the idle ratio 12.5% against 15%.
+Plan
+~~~~
+
+The measures are ranked by their saving. Savings are estimated from run 011
+and run 012 and are not additive with full precision, because a cell moved
+to RVT also draws less internal power.
+
+.. list-table:: Release 1.4 power measures, estimated saving in mW
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Measure
+     - Full
+     - Idle
+     - Partial
+     - Basis
+   * - LVT to RVT where setup slack stays above 100 ps (section
+       Threshold-voltage mix)
+     - 0.52
+     - 0.52
+     - 0.52
+     - 68% of the LVT leakage sits in cells with more than 100 ps of slack
+   * - Trunk gate at idle, with the input register, its counters and the
+       synchronizers on the branch that runs (section Clock tree)
+     - 0
+     - 0.80
+     - 0
+     - Trunk 0.40, gate pins 0.06, gated branches 0.02, ungated tree 0.16
+       and 145 register clock pins 0.15
+   * - SLVT to LVT where setup slack stays above 60 ps
+     - 0.14
+     - 0.14
+     - 0.14
+     - 1,437 of the 1,535 SLVT cells have more than 60 ps, 23 more than
+       100 ps
+   * - Output stage at partial load
+     - 0
+     - 0
+     - up to 0.19
+     - ``u_stream_out`` draws 0.261 mW at partial load against 0.275 mW
+       at full load
+   * - Data held in the three invalid cycles of four
+     - 0
+     - 0
+     - up to 0.40
+     - Partial load is 0.40 mW above idle plus a quarter of the rest
+   * - Bank gates for the 58 registers that can take one
+     - 0.02
+     - 0.01
+     - 0.02
+     - 12 ``core_clk`` and 46 ``ring_clk`` clock pins, less 4 gates
+   * - Hold buffers and clock-buffer sizes
+     - not estimated
+     - not estimated
+     - not estimated
+     - 5,545 hold buffers leak 0.086 mW and are counted in the RVT row
+
+The two leakage measures alone bring leakage to about 0.30 mW in every
+window, below its target of 0.60 mW, and would meet the full and partial
+targets with 0.36 mW and 0.29 mW to spare. The trunk gate is needed for
+idle, which would fall to about 0.77 mW. The other measures add margin and
+are taken only if timing and area allow.
 
 SRAM power is not part of the ratios. Taken as 2.0 mW for each 256x64 and
-3.0 mW for each 256x128 when enabled every cycle, scaled by the measured
-enable duty, it is an estimate, since the SRAM views are typical only:
+3.0 mW for each 256x128 when enabled every cycle, and scaled by the enable
+duty that the SRAM duty check counts from the same windows (section
+Memories), it was 3.84 mW at full load, 0 mW at idle and 0.98 mW at partial
+load in run 005. No line-buffer macro may be enabled on more than half the
+cycles at full rate.
 
-.. list-table:: SRAM enable duty and power estimate, run 005
+Threshold-voltage mix
+---------------------
+
+Release 1.3 uses LVT and SLVT cells only. The flow of release 1.4 swaps
+LVT cells to RVT and SLVT cells back to LVT by slack on the routed design,
+and keeps the SLVT share within 28% of the placed cells (section Size).
+Spares stay LVT. At SS 0.63 V 100 C an RVT INVx1 leaks 0.96 nW against
+6.16 nW for LVT, and the kit's state tables give RVT about 15% of the LVT
+leakage of the same cell across the cells used here.
+
+.. list-table:: Leakage by threshold voltage at idle, release 1.3 (run 011)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 22 18 20 40
 
-   * - Macros
-     - Full load
-     - Idle
-     - Partial load
-   * - Each line-buffer macro (12)
-     - 12.49 to 12.51%
-     - 0%
-     - 3.18 to 3.19%
-   * - Each grid macro (2)
-     - 14.06%
-     - 0%
-     - 3.51%
-   * - SRAM power, estimate
-     - 3.84 mW
-     - 0 mW
-     - 0.98 mW
+   * - Threshold voltage
+     - Cells
+     - Leakage
+     - Leakage saved if swapped down one step
+   * - RVT
+     - 0
+     - 0
+     -
+   * - LVT
+     - 51,867
+     - 0.773 mW
+     - 0.65 mW, spares left out
+   * - SLVT
+     - 1,535
+     - 0.185 mW
+     - 0.16 mW
+
+The swap is limited by setup slack. We took each cell's worst setup slack
+at SS from a timing run on the routed netlist of run 011 with the power
+check's extracted parasitics. Its worst path has 44 ps of slack against the
+sign-off's 33 ps, so these slacks are a few picoseconds optimistic.
+
+.. list-table:: Cells by worst setup slack, release 1.3 (run 012 timing)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Setup slack
+     - Cells timed
+     - LVT leakage saved as RVT
+     - SLVT leakage saved as LVT
+   * - more than 60 ps
+     - 48,519 of 49,092
+     - 0.63 mW
+     - 0.14 mW
+   * - more than 100 ps
+     - 38,547
+     - 0.52 mW
+     - 0.005 mW
+   * - more than 200 ps
+     - 25,979
+     - 0.36 mW
+     - 0.002 mW
+
+An RVT cell is slower than its LVT twin, and a path of many swapped cells
+loses more than one cell's share, so the flow swaps by the slack left after
+each move. The plan counts LVT cells above 100 ps and SLVT cells above
+60 ps. The SLVT cells sit at 60 to 100 ps of slack because the timing
+repair placed them on the paths that needed them, so the SLVT row is the
+less certain of the two. Cells with no timed path (ties and constant nets)
+are counted as free to swap. RVT cells slow the hold paths as well, so some
+of the 5,545 hold buffers may become removable.
 
 Test
 ----
