@@ -636,18 +636,113 @@ of that run is ``runs/005_ir_map.png``.
 Clock tree
 ----------
 
-``core_clk`` enters on the north edge and drives one tree. The clock gates are
-meant to sit high in the tree, one per pipeline stage group and one per SRAM
-bank, with enables registered a cycle ahead so that the gate's enable path is
-never the critical one. The tree builder places them below a trunk of
-buffers, which runs at idle. In the final build that trunk is 37 buffers
-(0.37 mW at idle, run 005), and in run 004's build 18 trunk buffers fed only
-gates (section Power). The interpolator's accumulator gates are the exception.
-Their enable comes from ``issue_valid`` through a few gates, because the
-issue is not known a cycle earlier, so that enable path must meet the gate's
-setup within the issue cycle. The SRAM clock pins hang on the same branches
-as their read registers, which roughly halves the hold buffers on the 1,164
-SRAM inputs.
+``core_clk`` enters on the north edge and drives one tree. A single clock
+gate at its root, ``u_trunk_gate`` (``kdb_clock_gate``), stops the trunk
+whenever the core is at rest. Behind it, the clock gates sit high in the
+tree, one per pipeline stage group and one per SRAM bank, with enables
+registered a cycle ahead where the design allows it. The interpolator's
+accumulator gates are the exception. Their enable comes from ``issue_valid``
+through a few gates, because the issue is not known a cycle earlier, so that
+enable path must meet the gate's setup within the issue cycle. The SRAM clock
+pins hang on the same branches as their read registers, which roughly halves
+the hold buffers on the 1,164 SRAM inputs.
+
+Trunk gate
+~~~~~~~~~~
+
+These stay on the branch ahead of the trunk gate, which runs whenever
+``core_clk`` runs:
+
+* the reset synchronizers ``u_core_rst_sync`` and ``u_ring_rst_in_core``
+* the stream input ``u_stream_in`` (input register, x and y counters,
+  frame checks, ready)
+* the input side of the line timing (``next_col``, ``next_row``,
+  ``stage_index``, ``open_frames``, ``idle_q``), because these load in the
+  same edge as the input register, before the trunk can open for the pixel
+* the core side of the crossings in ``u_cdc``, with its synchronizer
+  ``u_ring_to_core_sync`` and its four bank gates, so that the core answers
+  the ring in the same edge whether the trunk is stopped or not
+* the trunk enable ``trunk_open`` and its counter ``trunk_drain``
+
+Everything else on ``core_clk`` is behind the trunk gate: the line timing's
+issue side, line buffer, window, grid store, interpolator, multiply array,
+noise control, stream output, memory test, all 14 SRAM clock pins and the
+clock inputs of every clock gate in those units.
+
+The enable ``trunk_open`` is one flop on the running branch, so the gate's
+enable path is a single flop output. In every cycle:
+
+* ``trunk_busy = timing_busy | outputs_pending | interp_busy | bist_sof_hold | cdc_busy``
+* ``trunk_wake = in_wake | trunk_busy | ~core_rst_sync_n``
+* ``trunk_drain`` loads 15 when ``trunk_wake`` is 1, and otherwise counts
+  down to 0
+* ``trunk_open`` loads ``trunk_wake | (trunk_drain != 0)``
+
+The gate passes the edge that follows a cycle in which ``trunk_open`` is 1.
+A term that is 1 in cycle n therefore opens every edge from n + 2 to
+n + 17 at least. The terms are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Term
+     - Definition
+     - Cause
+   * - ``in_wake``
+     - ``s_axis_tvalid & s_axis_tready``, or a pixel entering the input
+       register (a parked start of frame or a fill pixel included)
+     - The pixel is in the input register at edge n + 1, and its next stage
+       takes it at edge n + 2. A frame error pulse is also registered at
+       edge n + 1.
+   * - ``timing_busy``
+     - ``issue_q | ~idle_q | (staged != 0)`` in ``u_line_timing``
+     - A frame is open (first pixel taken, last position not issued),
+       including trailing rows and a valid beat every fourth cycle, or
+       pixels are staged for a write
+   * - ``outputs_pending``
+     - ``outstanding != 0`` in ``u_stream_out``
+     - An issued position has not left on ``m_axis``
+   * - ``interp_busy``
+     - ``frame_pending | frame_loaded | (|phase) | consume`` in
+       ``u_coef_interp``
+     - A frame's fetch is pending or running, or a slot is being taken
+   * - ``bist_sof_hold``
+     - ``requested | bist_running`` in ``u_mbist``
+     - Memory test requested or running
+   * - ``cdc_busy``
+     - ``grid_take | grid_wr_req | bist_take | bist_start`` in ``u_cdc``
+     - A ``GRID_WRITE`` taken from the ring until the grid store has written
+       it, or a ``BIST_START`` taken until the test has been requested
+   * - ``~core_rst_sync_n``
+     - Registered core reset low
+     - Core reset
+
+The core is quiescent when all of the terms above have been 0 for 16
+cycles, that is with no frame open, nothing staged or issued, no output
+pending, no interpolator fetch, no memory test, no grid write and no test
+start, and no handshake on ``s_axis``. The trunk is then stopped from the
+second edge after that.
+
+A ``COMMIT``, a status update and the probes need no term, because the
+receivers and senders of the crossings run ahead of the gate. The staged set,
+the pending bank and ``cfg_valid`` are read behind the gate only after a
+pixel has opened the trunk. An accepted pixel cannot start an issue in the
+edge that loads it while no frame is open, because the input is then two rows
+short of the first output row, so the issue side may hold still in that edge.
+
+A core reset opens the trunk at the second edge after ``core_rst_sync_n``
+falls. That reset is low for at least two edges, so every unit behind the
+gate sees it at least once, one edge later than the units ahead of it.
+``trunk_drain`` is held at 15 during the reset, so the trunk stays open for
+at least 16 edges after the release, in which every bank with a reset value
+has been loaded and the ring probes have started. A ring reset reaches only
+the core side of the crossings, which runs ahead of the gate. ``scan_en``
+drives the gate's test enable and holds it open in ``shift``. Before the first
+core reset ``trunk_open`` holds any value.
+
+Event-loaded banks
+~~~~~~~~~~~~~~~~~~
 
 Register banks that load only on an event are gated as well. They were
 clocked every cycle until the power check of the first routed design failed
@@ -712,14 +807,14 @@ gate's setup within that cycle.
      - BIST sequence, port registers and fail bits
      - In reset, at a start and while the test runs
 
-Every clock gate, these 19 included, takes ``scan_en`` as its test enable,
-which holds it open in ``shift``.
+Every clock gate, these 19 and the trunk gate included, takes ``scan_en`` as
+its test enable, which holds it open in ``shift``.
 
-The input register and the rest of the stream input (the x and y counters
-and the frame checks) stay on the ungated clock. The input register cannot
-know its enable a cycle ahead, because ``s_axis_tvalid`` can rise in any
-cycle, and the first pixel after a blank or a reset must not meet a closed
-gate. The ring node and the synchronizers are ungated too.
+The input register and the rest of the stream input stay on the running
+branch. The input register cannot know its enable a cycle ahead, because
+``s_axis_tvalid`` can rise in any cycle, and the first pixel after a blank or a
+reset must not meet a closed gate. The ring node and the synchronizers are
+ungated too.
 
 Registers on port paths (the ``s_axis_*`` and ``m_axis_*`` registers) must lie
 within 30 ps of the mean clock arrival, because the port budgets count from

@@ -196,6 +196,40 @@ module kazoo_dbl (
   logic         status_bist_done;
   logic [13:0]  status_bist_fail;
 
+  // CLOCK TRUNK
+  // The gate stops everything on core_clk but the synchronizers, the stream
+  // input and the input side of the line timing once the core is at rest.
+  // Its enable is one flop, set a cycle ahead of the edge that it opens.
+  logic       trunk_clk;
+  logic       trunk_open;
+  logic [3:0] trunk_drain;          // edges still opened after the last busy cycle
+  logic       trunk_busy;
+  logic       trunk_wake;
+  logic       in_wake;
+  logic       timing_busy;
+  logic       outputs_pending;
+  logic       interp_busy;
+  logic       cdc_busy;
+
+  assign trunk_busy = timing_busy | outputs_pending | interp_busy | bist_sof_hold | cdc_busy;
+  assign trunk_wake = in_wake | trunk_busy | ~core_rst_sync_n;
+
+  always_ff @(posedge core_clk) begin
+    if (trunk_wake) begin
+      trunk_drain <= 4'd15;
+    end else if (trunk_drain != 4'd0) begin
+      trunk_drain <= trunk_drain - 4'd1;
+    end
+    trunk_open <= trunk_wake | (trunk_drain != 4'd0);
+  end
+
+  kdb_clock_gate u_trunk_gate (
+    .clk         (core_clk),
+    .enable      (trunk_open),
+    .test_enable (scan_en),
+    .gated_clk   (trunk_clk)
+  );
+
   // PIXEL PATH
   assign sof_hold = timing_sof_hold | bist_sof_hold;
 
@@ -222,6 +256,7 @@ module kazoo_dbl (
     .in_frame_height (in_frame_height),
     .in_accept       (in_accept),
     .in_accept_first (in_accept_first),
+    .in_wake         (in_wake),
     .err_short_line  (err_short_line),
     .err_long_line   (err_long_line),
     .err_early_sof   (err_early_sof),
@@ -229,7 +264,8 @@ module kazoo_dbl (
   );
 
   kdb_line_timing u_line_timing (
-    .clk                 (core_clk),
+    .clk                 (trunk_clk),
+    .input_clk           (core_clk),
     .rst_n               (core_rst_sync_n),
     .scan_en             (scan_en),
     .in_valid            (in_valid),
@@ -254,6 +290,7 @@ module kazoo_dbl (
     .issue_last_in_line  (issue_last_in_line),
     .issue_last_in_frame (issue_last_in_frame),
     .frame_idle          (frame_idle),
+    .timing_busy         (timing_busy),
     .bank_ce             (bank_ce),
     .bank_we             (bank_we),
     .bank_addr           (bank_addr),
@@ -276,7 +313,7 @@ module kazoo_dbl (
   );
 
   kdb_line_buffer u_line_buffer (
-    .clk           (core_clk),
+    .clk           (trunk_clk),
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -301,7 +338,7 @@ module kazoo_dbl (
   );
 
   kdb_window u_window (
-    .clk            (core_clk),
+    .clk            (trunk_clk),
     .scan_en        (scan_en),
     .in_pixel       (in_pixel),
     .in_valid       (in_valid),
@@ -323,7 +360,7 @@ module kazoo_dbl (
   );
 
   kdb_stream_out u_stream_out (
-    .clk              (core_clk),
+    .clk              (trunk_clk),
     .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
     .result_valid     (result_valid),
@@ -332,6 +369,7 @@ module kazoo_dbl (
     .result_last      (result_last),
     .credit_take      (issue_valid),
     .credit_available (credit_available),
+    .outputs_pending  (outputs_pending),
     .m_axis_tdata     (m_axis_tdata),
     .m_axis_tuser     (m_axis_tuser),
     .m_axis_tlast     (m_axis_tlast),
@@ -341,7 +379,7 @@ module kazoo_dbl (
 
   // DATAPATH
   kdb_grid_store u_grid_store (
-    .clk                (core_clk),
+    .clk                (trunk_clk),
     .rst_n              (core_rst_sync_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
@@ -365,7 +403,7 @@ module kazoo_dbl (
   );
 
   kdb_coef_interp u_coef_interp (
-    .clk                (core_clk),
+    .clk                (trunk_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
     .in_frame_start     (in_frame_start),
@@ -377,6 +415,7 @@ module kazoo_dbl (
     .issue_x            (issue_x),
     .issue_last_in_line (issue_last_in_line),
     .coef_ready         (coef_ready),
+    .interp_busy        (interp_busy),
     .coef               (coef),
     .grid_rd_en         (grid_rd_en),
     .grid_rd_macro      (grid_rd_macro),
@@ -387,7 +426,7 @@ module kazoo_dbl (
   kdb_mult_array #(
     .TAPS (25)
   ) u_mult_array (
-    .clk           (core_clk),
+    .clk           (trunk_clk),
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
     .issue_valid   (issue_valid),
@@ -397,7 +436,7 @@ module kazoo_dbl (
   );
 
   kdb_noise_ctrl u_noise_ctrl (
-    .clk                 (core_clk),
+    .clk                 (trunk_clk),
     .rst_n               (core_rst_sync_n),
     .scan_en             (scan_en),
     .window_pixels       (window_pixels),
@@ -532,11 +571,12 @@ module kazoo_dbl (
     .err_short_line         (err_short_line),
     .err_long_line          (err_long_line),
     .err_early_sof          (err_early_sof),
-    .err_missing_sof        (err_missing_sof)
+    .err_missing_sof        (err_missing_sof),
+    .core_busy              (cdc_busy)
   );
 
   kdb_mbist u_mbist (
-    .clk                (core_clk),
+    .clk                (trunk_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
     .bist_start         (bist_start),

@@ -65,7 +65,9 @@ module kdb_cdc (
   input  logic         err_short_line,
   input  logic         err_long_line,
   input  logic         err_early_sof,
-  input  logic         err_missing_sof
+  input  logic         err_missing_sof,
+
+  output logic         core_busy              // a grid write or a test start for the trunk
 );
 
   // Ring side
@@ -630,6 +632,12 @@ module kdb_cdc (
     status_bist_done <= bist_event;
     status_bist_fail <= bist_fail;
   end
+
+  // TRUNK WAKE
+  // The core side stays on the ungated clock, so that it answers the ring in
+  // the same edge with the trunk stopped or not. Only the grid write and the
+  // test start reach units behind the trunk gate.
+  assign core_busy = grid_take | grid_wr_req | bist_take | bist_start;
 
 `ifndef SYNTHESIS
   // CHECK START

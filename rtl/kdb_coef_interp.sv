@@ -16,6 +16,7 @@ module kdb_coef_interp (
   input  logic [12:0]  issue_x,
   input  logic         issue_last_in_line,
   output logic         coef_ready,
+  output logic         interp_busy,        // a frame, a fetch or a slot take is under way
   output logic [299:0] coef,
 
   // Grid reads, data two cycles after the request
@@ -533,6 +534,7 @@ module kdb_coef_interp (
   assign start_load    = consume & line_start;
   assign coarse_step   = issue_valid & next_reload & ~issue_last_in_line;
   assign coef_ready    = issue_valid ? (~next_boundary | slot_ready) : (ready | slot_ready);
+  assign interp_busy   = frame_pending | frame_loaded | (|phase) | consume;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,6 +1,7 @@
 // Line timing: output position, issue, line-buffer schedule and input hold.
 module kdb_line_timing (
   input  logic         clk,
+  input  logic         input_clk,      // ungated: loads with the input register
   input  logic         rst_n,
   input  logic         scan_en,
 
@@ -29,6 +30,7 @@ module kdb_line_timing (
   output logic         issue_last_in_line,
   output logic         issue_last_in_frame,
   output logic         frame_idle,
+  output logic         timing_busy,
 
   // line buffer ports (comb)
   output logic [3:0]   bank_ce,
@@ -406,13 +408,39 @@ module kdb_line_timing (
     sof_hold = ~idle_q & ((cfg_width != in_frame_width) | (cfg_height != in_frame_height));
   end
 
+  // INPUT-SIDE REGISTERS
+  // These load in the same edge as the input register, before the clock
+  // trunk can open for the pixel, so they stay on the ungated clock. The
+  // issue side holds still meanwhile: in_accept cannot make an issue while
+  // no frame is open, because the input is then two rows short.
+  always_ff @(posedge input_clk) begin
+    if (!rst_n) begin
+      next_row <= 3'd0;
+      next_col <= 13'd0;
+      stage_index <= 3'd0;
+      open_frames <= 2'd0;
+      idle_q <= 1'b1;
+    end else begin
+      if (in_accept) begin
+        stage_index[1:0] <= next_col[1:0];
+        stage_index[2] <= next_col[2] ^ (next_row[0] & (in_accept_first ? cfg_width[2] : in_frame_width[2]));
+        if (~in_accept_first & (next_col == in_frame_width - 13'd1)) begin
+          next_col <= 13'd0;
+          next_row <= next_row + 3'd1;
+        end else begin
+          next_col <= next_col + 13'd1;
+        end
+      end
+
+      open_frames <= open_frames_next;
+      idle_q <= (open_frames_next == 2'd0);
+    end
+  end
+
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_q <= 1'b0;
-      next_row <= 3'd0;
-      next_col <= 13'd0;
-      stage_index <= 3'd0;
       staged <= 4'd0;
       output_past <= 1'b1;
       word_match <= 1'b0;
@@ -429,23 +457,9 @@ module kdb_line_timing (
       start_read1_q <= 1'b0;
       start_land0 <= 1'b0;
       start_land1 <= 1'b0;
-      open_frames <= 2'd0;
-      idle_q <= 1'b1;
       win_enable_q <= 1'b0;
     end else begin
       issue_q <= issue_next;
-
-      if (in_accept) begin
-        stage_index[1:0] <= next_col[1:0];
-        stage_index[2] <= next_col[2] ^ (next_row[0] & (in_accept_first ? cfg_width[2] : in_frame_width[2]));
-        if (~in_accept_first & (next_col == in_frame_width - 13'd1)) begin
-          next_col <= 13'd0;
-          next_row <= next_row + 3'd1;
-        end else begin
-          next_col <= next_col + 13'd1;
-        end
-      end
-
       staged <= staged_next;
       output_past <= output_past_next;
       word_match <= word_match_next;
@@ -466,8 +480,6 @@ module kdb_line_timing (
       start_land0 <= start_land0_next;
       start_land1 <= start_land1_next;
 
-      open_frames <= open_frames_next;
-      idle_q <= (open_frames_next == 2'd0);
       win_enable_q <= issue_next | (cand_col0 & start_land0_next);
     end
   end
@@ -604,6 +616,7 @@ module kdb_line_timing (
   assign issue_last_in_line = pos.line_end;
   assign issue_last_in_frame = pos.line_end & pos.last;
   assign frame_idle = idle_q;
+  assign timing_busy = issue_q | ~idle_q | (staged != 4'd0);
 
   // CHECKS
   always_ff @(posedge clk) begin

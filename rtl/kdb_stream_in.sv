@@ -28,6 +28,7 @@ module kdb_stream_in (
   output logic [12:0] in_frame_height,
   output logic        in_accept,       // comb: a pixel enters the input register at the next edge
   output logic        in_accept_first, // comb: and it is the first of a frame
+  output logic        in_wake,         // comb: a handshake or a pixel entering
 
   output logic        err_short_line,
   output logic        err_long_line,
@@ -261,5 +262,6 @@ module kdb_stream_in (
   assign s_axis_tready = tready_q & rst_n;
   assign in_accept = enter;
   assign in_accept_first = enter_first;
+  assign in_wake = handshake | enter;
 
 endmodule

@@ -6,6 +6,7 @@ module kdb_stream_out (
 
   input  logic        credit_take,
   output logic        credit_available,
+  output logic        outputs_pending,   // an issued position has not left
 
   input  logic        result_valid,
   input  logic [11:0] result_pixel,
@@ -107,6 +108,7 @@ module kdb_stream_out (
   end
 
   assign credit_available = available_q;
+  assign outputs_pending = (outstanding != 5'd0);
   // The registered domain reset forces valid low from the cycle in which it
   // falls, a cycle before the head register itself is cleared.
   assign m_axis_tvalid = head_valid & rst_n;
