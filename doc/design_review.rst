@@ -52,6 +52,24 @@ func mode at SS and FF, with the spare joined only in sta's memory. The
 shift mode was not timed. R5-1 and R5-2 changed the fix before the layout,
 and the Fix column says what release 1.3 then did.
 
+For release 1.4, the power plan (Kazoo-DBL specification, sections Power
+and Threshold-voltage mix), the trunk gate of commit 0e9b18c and the bank
+gates of the working tree in ``kdb_line_buffer``, ``kdb_regs`` and
+``kdb_ring_node`` were worked edge by edge against the RTL and compared with
+release 1.3 (R6-1 to R6-8). The cases were the first pixel after a blank,
+a pixel on the last drain edge, ring requests, memory test, resets and scan
+with the trunk stopped, and every signal that crosses between the running
+branch and the trunk. We ran three scratch assertions bound into the top
+(module ``kdb_trunk_checks``) in the twelve testbench runs, and one
+standalone testbench (``trunk_reset_tb``) with the simulator. The design
+check refuses a bench that binds into the design, so these checks are
+review probes and not part of the testbench. Clock latencies and setup
+times were read from run 011's timing reports and the kit's SS Liberty. No
+layout was built, so the enable slack of the trunk gate and the balance of
+the two branches are estimates. The testbench runs two-state, so X before
+the first reset was worked by hand and not simulated. No scan shift and no
+gate-level run were made.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -849,3 +867,175 @@ and the Fix column says what release 1.3 then did.
      - Step 32 raises and drops ``test_mode`` and ``scan_en`` with a test
        requested and a frame held, and no shifting is done at RTL. Chain
        hold in shift is not covered
+   * - R6-1
+     - The working tree gives ``kdb_ring_node`` a ``scan_en`` input for its
+       two new gates, ``u_field_gate`` and ``u_out_gate``, but the top does
+       not connect it on ``u_ring_node``. The simulator reads the pin as 0,
+       and synthesis leaves it undriven. In shift the 32 flops behind these
+       gates (``field_address``, ``field_low``, ``field_high`` and
+       ``ring_out_data``) are clocked only on frame bytes, so chain 7 does
+       not shift through them. The design check runs with lint warnings off,
+       so the open pin passes it
+     - serious
+     - Fixed before layout: ``u_ring_node`` takes ``.scan_en (scan_en)``.
+       The review bench ``ring_scan_enable_tb`` (tests/review) holds
+       ``scan_en`` high with no ring traffic and counts the edges that both
+       gates pass
+     - Scratch assertion ``a_ring_gate_scan_enable`` (test enable of the
+       ring node equal to ``scan_en``) fails in ``test=resets`` at step 32:
+       ``%Error: trunk_checks.sv:30: Assertion failed in
+       kazoo_dbl_tb.dut.u_trunk_checks.a_ring_gate_scan_enable`` at
+       107,589 ns. ``ring_scan_enable_tb`` fails without the fix with
+       ``REVIEW FAIL ring node gates in shift: 0 field and 0 output edges
+       for 16 ring_clk edges`` and passes with it. No testbench run can see
+       the chain itself, since the chains are stitched by the layout flow.
+       The project's scan shift check flushes them at gate level
+   * - R6-2
+     - A core reset in ``test_mode`` that spans one ``core_clk`` edge while
+       ``trunk_open`` is 0. With ``test_mode`` at 1 the port drives
+       ``core_rst_sync_n`` directly, so the reset is not stretched to two
+       edges. The gate stops that edge, because ``trunk_open`` was 0 in the
+       cycle before it, and the next edge, which the gate passes, finds the
+       reset already released. The running branch is reset and the trunk is
+       not. This is the end of a scan test as section Scan describes it:
+       the last shift leaves ``trunk_open`` and every unit behind the gate
+       at scan data, ``scan_en`` falls and both ports are pulsed with
+       ``test_mode`` still at 1. A ``requested`` left at 1 in ``u_mbist``
+       then starts a memory test, and a line timing left mid-frame can issue
+       outputs. The same edge-late reset holds in the functional mode, where
+       it is harmless only because the synchronizer holds the reset for two
+       edges. Before the first reset, ``trunk_open`` holds any value and
+       the units behind the gate depend on the same second edge
+     - serious
+     - Fixed before layout: the trunk gate's enable is
+       ``trunk_enable = trunk_open | ~core_rst_sync_n``.
+       Every edge with the reset low then reaches the trunk, in both modes
+       and before the first reset. In the functional mode the new term is a
+       register output, like ``trunk_open``. In ``test_mode`` it is the
+       port. In ``shift`` the gate is held open by ``scan_en`` anyway, and
+       the sign-off times the port to the gate in every mode. A rule in the
+       Kazoo-DBL interface that a reset in ``test_mode`` spans two core
+       edges was the other choice, and was not taken
+     - Review bench ``trunk_reset_tb`` (tests/review): the trunk stops at idle, the
+       state of a scan load is set (``trunk_open`` 0, ``requested`` 1), and
+       ``core_rst_n`` is low across one edge with ``test_mode`` at 1. It
+       fails with ``ERROR: files/trunk_reset_tb.sv:66: trunk missed the
+       reset: requested 0, bist_running 1`` at 65,165 ps, that is a test
+       started at the first edge after the reset, and with the fix it
+       prints ``REVIEW PASS trunk took the reset``. The twelve
+       runs pass with it and with R6-1's line. The scratch
+       assertion ``a_trunk_sees_reset`` (a reset that meets a stopped edge is
+       still low at the next edge) holds in all twelve testbench runs, which
+       make no such reset
+   * - R6-3
+     - The trunk gate's enable and its D side. At SS in run 011, ``core_clk``
+       reaches the root at 0.021 ns (0.059 ns after ``clkbuf_0``) and the
+       leaves at 0.20 to 0.24 ns, and ``ICGx2_ASAP7_75t_L`` needs 45 to
+       50 ps of setup. A root gate fed from a leaf flop then keeps about
+       0.45 ns of setup slack with 0.05 ns of wire, so the enable path is
+       not critical. The D side is the risk. ``in_wake`` is
+       ``handshake | enter``, and ``enter`` carries the ``s_axis_tuser``
+       decode, whose port path was the worst one of run 011 (+33.4 ps from
+       ``s_axis_tuser`` to ``u_stream_in.pos_y[12]``). If synthesis keeps
+       that cone, the port reaches ``trunk_open`` and ``trunk_drain``
+       through two or three more gates
+     - minor
+     - Taken before layout: ``in_wake = handshake | take_parked |
+       take_fill``, which is equal, since ``take_real`` and ``take_start``
+       imply ``handshake``. The layout must show the slack of both paths
+     - Estimate from run 011's reports, not timed
+   * - R6-4
+     - The port budgets count from one register, ``u_line_timing.pos_step[24]``,
+       at the mean clock arrival of the ``s_axis`` and ``m_axis`` registers.
+       The ``s_axis`` registers now sit on the running branch and the
+       ``m_axis`` registers behind the trunk gate, so each gated leaf has one
+       more cell on its way from the root, about 20 to 30 ps at SS. In run
+       011 ``u_stream_in.pos_y[12]`` already had its clock 24 ps ahead of
+       the reference, against the rule of 30 ps. The running branch has
+       about 190 registers and the trunk about 8,000, so the tree builder
+       must delay the small branch to match, and the buffers that do so run
+       at idle. Those buffers are not in the plan's 0.80 mW idle saving
+     - minor
+     - Proposed: the layout reports the spread of the ``s_axis`` and
+       ``m_axis`` register clocks about their mean, and the power check
+       counts the running branch's buffers apart
+     - Not checked, since no layout of the trunk gate exists
+   * - R6-5
+     - The plan's leakage estimate and rule disagree:
+
+       * The LVT to RVT row gives 0.52 mW, with the basis that 68% of the
+         LVT leakage sits in cells above 100 ps. 68% of 0.773 mW is the
+         leakage of those cells, and RVT keeps about 15% of it, which
+         saves about 0.45 mW. If 0.52 mW is already the saving, as the
+         column of the slack table says, it is 80% of the 0.65 mW that a
+         full swap saves, not 68%.
+       * The measures read "where setup slack stays above 100 ps" and
+         "above 60 ps". The Vt recovery stage of the working tree swaps
+         down to a floor of 25 ps in every mode. The plan counts by those
+         thresholds, but the section does not say which one is the rule.
+       * The slacks that the plan counts came from a timing run that read
+         11 ps more than sign-off on the worst path, while the stage's own
+         timing read within 0.5 ps of sign-off on run 011.
+
+       The leakage and idle targets keep a wide margin either way (about
+       0.36 mW against 0.60 mW, and 0.84 mW against 1.70 mW)
+     - minor
+     - Proposed: state the saving as 85% of the leakage of the cells above
+       the threshold, and give the stage's floor as the rule, with 100 ps
+       and 60 ps named as the counting thresholds of the estimate
+     - Arithmetic on the figures of the Kazoo-DBL specification, section
+       Threshold-voltage mix. Nothing to run
+   * - R6-6
+     - The SLVT limit and the spares. Release 1.3 has 1,535 SLVT cells of
+       53,402 (2.9%) against 28%, and the recovery only lowers the count.
+       Spares stay LVT, which the Vt recovery stage checks on entry. A
+       later metal fix that puts an LVT spare in place of an RVT cell is
+       faster than the cell that it replaces, so its setup can only gain,
+       and its hold must be timed on the layout as any metal fix is
+     - none
+     - No change
+     - Read only
+   * - R6-7
+     - Trunk gate cases worked cycle by cycle, with no fault found:
+
+       * First pixel after a blank: a handshake in cycle n loads the input
+         register and the input side of the line timing at edge n + 1, sets
+         ``trunk_open``, and the first trunk edge n + 2 takes ``in_valid``,
+         ``in_frame_start`` and ``stage_index``. No frame is open, so the
+         issue side has nothing to take at n + 1.
+       * A term in the last drain cycle reloads ``trunk_drain`` while
+         ``trunk_open`` is still 1, so no edge is lost.
+       * ``GRID_WRITE`` and ``BIST_START`` with the trunk stopped: the take
+         in cycle n raises ``cdc_busy``, and ``grid_wr_req`` or
+         ``bist_start`` from n + 1 is taken at n + 2. ``COMMIT`` loads only
+         the running branch. ``grid_wr_done``, ``bist_done`` and
+         ``bist_fail`` settle within the 16 drain edges, so the status
+         path reads settled values.
+       * Zero blank, one valid beat in four and ``m_axis`` backpressure keep
+         ``~idle_q`` or ``outputs_pending`` high, so the trunk runs through
+         them.
+       * The running branch reads ``input_hold``, ``bist_sof_hold`` and the
+         last issue of a frame from the trunk. Each comes from a state that
+         a busy term covers, so it holds its idle value while stopped.
+       * A functional core reset is low at two edges and reaches the trunk
+         at the second, and a ring reset reaches only the running branch.
+     - none
+     - No change
+     - Scratch assertion ``a_blocked_edge_idle`` (a stopped edge finds no
+       ``in_valid``, ``in_frame_start``, ``bist_start``, ``grid_wr_req``,
+       issue, result or ``m_axis`` transfer) and ``a_trunk_sees_reset`` hold
+       in all twelve runs
+   * - R6-8
+     - The working tree's bank gates against release 1.3. The BIST result
+       in ``kdb_regs`` and the ring node's byte fields load exactly as
+       before. The line buffer's mismatch flags clear at the edge at which
+       ``bist_select`` falls, so they read 0 while their gate is closed.
+       ``ring_out_data`` now holds the last byte sent between frames,
+       where release 1.3 followed ``ring_in_data``. The Kazoo-DBL interface
+       defines the data only while ``ring_out_valid`` is 1, so that is
+       allowed. The 12 ``core_clk`` flags already sit behind the trunk
+       gate, so at idle only the ring part of that measure saves power
+     - none
+     - No change, apart from R6-1
+     - The twelve runs pass on the working tree with ``a_mismatch_closed``
+       in place

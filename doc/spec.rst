@@ -678,7 +678,8 @@ enable path is a single flop output. In every cycle:
   down to 0
 * ``trunk_open`` loads ``trunk_wake | (trunk_drain != 0)``
 
-The gate passes the edge that follows a cycle in which ``trunk_open`` is 1.
+The gate's enable is ``trunk_enable = trunk_open | ~core_rst_sync_n``, and
+it passes the edge that follows a cycle in which ``trunk_enable`` is 1.
 A term that is 1 in cycle n therefore opens every edge from n + 2 to
 n + 17 at least. The terms are:
 
@@ -731,15 +732,17 @@ pixel has opened the trunk. An accepted pixel cannot start an issue in the
 edge that loads it while no frame is open, because the input is then two rows
 short of the first output row, so the issue side may hold still in that edge.
 
-A core reset opens the trunk at the second edge after ``core_rst_sync_n``
-falls. That reset is low for at least two edges, so every unit behind the
-gate sees it at least once, one edge later than the units ahead of it.
+A core reset opens the trunk from the first edge after ``core_rst_sync_n``
+falls, through the reset term of ``trunk_enable``, so every unit behind the
+gate sees each edge of the reset. In ``test_mode`` the reset port bypasses
+its synchronizer and may cover a single edge, which the gate must not stop
+(design review, R6-2).
 ``trunk_drain`` is held at 15 during the reset, so the trunk stays open for
 at least 16 edges after the release, in which every bank with a reset value
 has been loaded and the ring probes have started. A ring reset reaches only
 the core side of the crossings, which runs ahead of the gate. ``scan_en``
 drives the gate's test enable and holds it open in ``shift``. Before the first
-core reset ``trunk_open`` holds any value.
+core reset ``trunk_open`` holds any value, and the reset term opens the gate.
 
 Event-loaded banks
 ~~~~~~~~~~~~~~~~~~
@@ -806,15 +809,70 @@ gate's setup within that cycle.
    * - ``core_clk``
      - BIST sequence, port registers and fail bits
      - In reset, at a start and while the test runs
+   * - ``core_clk``
+     - Line-buffer BIST mismatch flags
+     - In reset and while ``bist_select`` is high
+   * - ``ring_clk``
+     - BIST result
+     - In reset, on a BIST start and when the core reports the test done
+   * - ``ring_clk``
+     - Ring node address and data fields
+     - On the address and data bytes of every frame
+   * - ``ring_clk``
+     - Ring output byte
+     - In reset and on every frame byte
 
-Every clock gate, these 19 and the trunk gate included, takes ``scan_en`` as
+Every clock gate, these 23 and the trunk gate included, takes ``scan_en`` as
 its test enable, which holds it open in ``shift``.
+
+The mismatch flags load 0 outside a test. ``bist_select`` falls at the edge
+after the last flag has been read, and that edge clears the flags, so they
+stay 0 while their gate is closed. The line buffer asserts this
+(``a_mismatch_closed``). The ring node's enables are decoded from
+``ring_in_valid`` and must meet the gate's setup within the port's input
+budget. Between frames the output byte holds the last byte sent, which is
+allowed because it has a meaning only while ``ring_out_valid`` is high.
 
 The input register and the rest of the stream input stay on the running
 branch. The input register cannot know its enable a cycle ahead, because
 ``s_axis_tvalid`` can rise in any cycle, and the first pixel after a blank or a
-reset must not meet a closed gate. The ring node and the synchronizers are
-ungated too.
+reset must not meet a closed gate. The register groups below have no bank
+gate. The counts are from the register census of run 012, which counted
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - Group
+     - ``core_clk``
+     - ``ring_clk``
+     - Reason
+   * - Input
+     - 139
+     - 0
+     - Input register, position counters, frame checks and the line
+       timing's input-side counters load on the ``s_axis`` handshake in the
+       same edge, so no enable is known in time
+   * - Synchronizer
+     - 18
+     - 18
+     - Data and reset synchronizers must sample every edge
+   * - Crossing
+     - 22
+     - 14
+     - Handshake and probe bits of ``u_cdc`` answer the other domain in the
+       same edge
+   * - Ring
+     - 0
+     - 20
+     - Frame tracking of the ring node loads on every ``ring_clk`` edge, and
+       the command and status bits are too narrow to repay a gate
+   * - Trunk
+     - 133
+     - 0
+     - Valid, pointer and control bits that load every cycle or are at most
+       5 bits wide, stopped only by the trunk gate
 
 Registers on port paths (the ``s_axis_*`` and ``m_axis_*`` registers) must lie
 within 30 ps of the mean clock arrival, because the port budgets count from

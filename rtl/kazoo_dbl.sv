@@ -202,6 +202,7 @@ module kazoo_dbl (
   // Its enable is one flop, set a cycle ahead of the edge that it opens.
   logic       trunk_clk;
   logic       trunk_open;
+  logic       trunk_enable;
   logic [3:0] trunk_drain;          // edges still opened after the last busy cycle
   logic       trunk_busy;
   logic       trunk_wake;
@@ -223,9 +224,14 @@ module kazoo_dbl (
     trunk_open <= trunk_wake | (trunk_drain != 4'd0);
   end
 
+  // The registered reset opens the gate directly as well. In test_mode the
+  // reset port bypasses its synchronizer and may cover a single edge, which
+  // trunk_open, loaded from scan data, would otherwise stop.
+  assign trunk_enable = trunk_open | ~core_rst_sync_n;
+
   kdb_clock_gate u_trunk_gate (
     .clk         (core_clk),
-    .enable      (trunk_open),
+    .enable      (trunk_enable),
     .test_enable (scan_en),
     .gated_clk   (trunk_clk)
   );
@@ -460,6 +466,7 @@ module kazoo_dbl (
   kdb_ring_node u_ring_node (
     .clk             (ring_clk),
     .rst_n           (ring_rst_sync_n),
+    .scan_en         (scan_en),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_out_data),

@@ -142,10 +142,28 @@ module kdb_line_buffer (
     if (!rst_n) begin
       compare_q1 <= 1'b0;
       compare_q2 <= 1'b0;
-      bist_mismatch <= 12'd0;
     end else begin
       compare_q1 <= bist_select & bist_ce & ~bist_we & bist_compare;
       compare_q2 <= compare_q1;
+    end
+  end
+
+  // The mismatch flags run only in reset and while the select is high. The
+  // select falls at the edge after the last flag is read, and that edge
+  // clears the flags, so they hold 0 while the gate is closed.
+  logic mismatch_clk;
+
+  kdb_clock_gate u_mismatch_gate (
+    .clk         (clk),
+    .enable      (~rst_n | bist_select),
+    .test_enable (scan_en),
+    .gated_clk   (mismatch_clk)
+  );
+
+  always_ff @(posedge mismatch_clk) begin
+    if (!rst_n) begin
+      bist_mismatch <= 12'd0;
+    end else begin
       for (int b = 0; b < 4; b++) begin
         for (int s = 0; s < 3; s++) begin
           if (expect_q2) begin
@@ -162,5 +180,9 @@ module kdb_line_buffer (
     expect_q1 <= bist_expect;
     expect_q2 <= expect_q1;
   end
+
+  // FLAG GATE ASSERTION
+  a_mismatch_closed: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    !bist_select |-> !compare_q2 && bist_mismatch == 12'd0);
 
 endmodule

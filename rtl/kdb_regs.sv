@@ -232,15 +232,34 @@ module kdb_regs (
     end
   end
 
+  logic bist_result_load;
+  logic bist_result_clk;
+
+  assign bist_result_load = bist_start_request | (status_take & status_bist_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_done <= 1'b0;
-      bist_result <= 14'd0;
     end else if (bist_start_request) begin
       bist_done <= 1'b0;
-      bist_result <= 14'd0;
     end else if (status_take && status_bist_done) begin
       bist_done <= 1'b1;
+    end
+  end
+
+  kdb_clock_gate u_bist_result_gate (
+    .clk         (clk),
+    .enable      (~rst_n | bist_result_load),
+    .test_enable (scan_en),
+    .gated_clk   (bist_result_clk)
+  );
+
+  always_ff @(posedge bist_result_clk) begin
+    if (!rst_n) begin
+      bist_result <= 14'd0;
+    end else if (bist_start_request) begin
+      bist_result <= 14'd0;
+    end else if (status_take && status_bist_done) begin
       bist_result <= status_bist_fail;
     end
   end

@@ -2,6 +2,7 @@
 module kdb_ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_valid,
@@ -104,20 +105,33 @@ module kdb_ring_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Byte fields, on their own gate
+  logic field_load;
+  logic field_clk;
+
+  assign field_load = frame_byte & ((position == POS_ADDR) | (position == POS_DATA_LO) | (position == POS_DATA_HI));
+
+  kdb_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     if (frame_byte && position == POS_ADDR) begin
       field_address <= ring_in_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     if (frame_byte && position == POS_DATA_LO) begin
       field_low <= ring_in_data;
     end
   end
 
   // The high read byte is taken with the low one, so a read is never torn.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     if (frame_byte && position == POS_DATA_LO) begin
       field_high <= reg_rdata[15:8];
     end else if (frame_byte && position == POS_DATA_HI) begin
@@ -184,11 +198,29 @@ module kdb_ring_node (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_out_data <= 8'd0;
       out_valid <= 1'b0;
     end else begin
-      ring_out_data <= out_next;
       out_valid <= frame_byte;
+    end
+  end
+
+  // The output byte loads only with a frame byte. Between frames it holds
+  // the last byte sent, which is allowed because it counts only while the
+  // valid is high.
+  logic out_clk;
+
+  kdb_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (~rst_n | frame_byte),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      ring_out_data <= 8'd0;
+    end else begin
+      ring_out_data <= out_next;
     end
   end
 

@@ -262,6 +262,6 @@ module kdb_stream_in (
   assign s_axis_tready = tready_q & rst_n;
   assign in_accept = enter;
   assign in_accept_first = enter_first;
-  assign in_wake = handshake | enter;
+  assign in_wake = handshake | take_parked | take_fill;
 
 endmodule

@@ -14,9 +14,11 @@ OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "H", "L", "CON", "SN"}
 # order, with a reason read from the RTL. The verdicts are: gate (a bank gate
 # fits), input (loads with the input register and stays on the running
 # branch), sync (synchronizer), cdc (handshake of the crossing, on either
-# clock), ring (ring_clk domain) and trunk (core_clk control bits that stop
-# with a trunk gate but are too narrow or too busy for a gate of their own).
+# clock), ring (ring_clk domain), trunk (core_clk control bits that stop
+# with a trunk gate but are too narrow or too busy for a gate of their own)
+# and enable (the trunk gate's own enable, which must see every wake term).
 UNGATED = [
+    (r"trunk_(open|drain)$", "enable", "trunk gate enable and its drain count, on the running branch"),
     (r"u_stream_in\.", "input", "input register, its position counters and frame checks, loaded by the "
                                  "s_axis handshake in the same edge"),
     (r"u_line_timing\.(next_row|next_col|stage_index|open_frames|idle_q)$", "input",
@@ -164,7 +166,7 @@ def main():
         print(f"{bank:<{width}}  {clock:<8}  {count:>5}  {gate}" + (f": {reason}" if reason else ""))
     print()
     registers = sum(row[3] for row in rows)
-    verdicts = ", ".join(f"{verdict} {totals[verdict]}" for verdict in ("gate", "input", "sync", "cdc", "ring", "trunk"))
+    verdicts = ", ".join(f"{verdict} {totals[verdict]}" for verdict in ("gate", "input", "sync", "cdc", "ring", "trunk", "enable"))
     print(f"registers {registers} in {len(rows)} banks: gated {totals['gated']}, ungated {totals['ungated']} "
           f"({verdicts})")
     print(f"{'FAIL' if failed else 'PASS'} register census: {failed} item(s) failed")

@@ -12,18 +12,19 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
 CHECK_SPEF    ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE).spef)
 SCAN_CHAINS   ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: project-checks scan-shift-sim xprop-sim power sram-duty design-targets spare-report
-project-checks: scan-shift-sim xprop-sim power sram-duty design-targets spare-report
+.PHONY: project-checks scan-shift-sim xprop-sim power sram-duty design-targets spare-report review-sims
+project-checks: scan-shift-sim xprop-sim power sram-duty design-targets spare-report review-sims
 
 # CELL MODELS
 # The kit models RVT cells only. The same behaviour serves the LVT and SLVT
-# names, so a renamed copy is made outside the repository.
+# names, so renamed copies are made outside the repository beside the RVT
+# models.
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS     = $(SCRIPTS_OUT)/cells/asap7_cells.v
 
 $(CELL_MODELS):
 	@mkdir -p $(@D)
-	for flavor in L SL; do \
+	for flavor in R L SL; do \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(KIT_CELL_MODELS)/asap7sc7p5t_*.v $(KIT_CELL_MODELS)/empty.v; \
 	done > $@.tmp
 	mv $@.tmp $@
@@ -60,6 +61,29 @@ $(XPROP_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS) sc
 
 xprop-sim: $(XPROP_LOGS)
 	$(call report,python3 scripts/xprop_sim.py $(XPROP_LOGS),$(XPROP_DIR)/result.txt)
+
+# REVIEW BENCHES
+# Design review rows whose failing case the port bench cannot reach (it may
+# not look inside the design) have a bench of their own in tests/review. Each
+# runs on the RTL and must print a REVIEW PASS line and no REVIEW FAIL line.
+REVIEW_DIR     = $(SCRIPTS_OUT)/review
+REVIEW_BENCHES = $(wildcard tests/review/*_tb.sv)
+REVIEW_LOGS    = $(patsubst tests/review/%.sv,$(REVIEW_DIR)/%.log,$(REVIEW_BENCHES))
+
+$(REVIEW_DIR)/%.log: tests/review/%.sv $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+	@mkdir -p $(@D)
+	$(call sim_run,$(RTL_FILES) $(SRAM_MODELS) $<,$(CELL_MODELS),$*,,$@.tmp,300)
+	mv $@.tmp $@
+
+review-sims: $(REVIEW_LOGS)
+	@test -n "$(REVIEW_LOGS)" || { echo "FAIL review benches: none found"; exit 1; }
+	@status=0; for log in $(REVIEW_LOGS); do \
+	  if grep -q '^REVIEW PASS' $$log && ! grep -q 'REVIEW FAIL' $$log && grep -q '^simulator exit 0$$' $$log; then \
+	    echo "PASS $$(basename $$log .log): $$(grep -m1 '^REVIEW PASS' $$log | cut -c13-)"; \
+	  else \
+	    echo "FAIL $$(basename $$log .log): $$(grep -m1 'REVIEW FAIL\|rror' $$log || tail -1 $$log)"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # WORKLOAD ACTIVITY
 # The bench's workload run on the netlist. The first run finds the windows
