@@ -87,7 +87,7 @@ cases-check:
 # Every step runs, and the summary counts them.
 CI_OUT := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function model-test cases-check review-sims ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function model-test cases-check review-sims trunk-checks ci-place ci-equiv ci-early ci-floorplan
 
 ci-function:
 	signoff run $(CONFIG) -j 4 --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function

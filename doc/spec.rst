@@ -1533,7 +1533,15 @@ against the model and is selected by ``+test=NAME``.
        17-cycle horizontal blank and random gaps within lines. Then frames
        back to back with no vertical blank at 68 x 18 (three), 76 x 17 (two)
        and 72 x 19 (two), which are widths of 4, 12 and 8 mod 16 and heights
-       of 2, 1 and 3 mod 4. Latency of every output
+       of 2, 1 and 3 mod 4. Latency of every output. Then 64 x 16 frames,
+       each event after 600 cycles with nothing on either interface, so that
+       the trunk gate has closed: a frame, a lone start-of-frame pixel, a
+       stray pixel and a ``STATUS`` read, blanks of 0 and 1 cycle, one beat
+       in four, ``s_axis_tvalid`` low for 700 cycles mid-line and between
+       lines, register writes and a ``COMMIT``, two ``GRID_WRITE``\ s, a
+       ``BIST_START``, a core reset and a ring reset, ``m_axis_tready`` held
+       in the trailing rows, and a start of frame on the edge after the
+       last output
    * - ``backpressure``
      - Back-to-back 160 x 16 frames with ``m_axis_tready`` low for 600
        cycles in the trailing rows while the next frame arrives, for 2W + 40

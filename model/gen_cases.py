@@ -718,6 +718,8 @@ def case_blanking():
         for index in range(count):
             pixels = mixed_frame(rng, width, height) if index % 2 else detail_frame(rng, width, height)
             info = case.frame(pixels, gate=index == 0, idle_first=0)
+
+    idle_stretches(case, info)
     case.step()
     case.end()
     return case
@@ -1977,6 +1979,203 @@ def case_ring():
     case.release()
     case.end()
     return case
+
+
+def idle_stretches(case, running):
+    """Events that each follow an idle stretch long enough for the core clock trunk to stop."""
+    rng = case.rng
+    width, height = 64, 16
+    cfg = noise_config(width, height, 4, 4)
+    grid = sharpen_grid(rng, 2, 5)
+    rows, columns = model.nodes_needed(width, height, 4, 4)
+    errors = 0x0F00
+    lost = model.STATUS_LOST
+    done = model.STATUS_BIST_DONE
+    fail = model.STATUS_BIST_FAIL
+    bist_pending = model.STATUS_BIST_PENDING
+
+    # New size and grid, loaded once the running frame has left
+    case.step()
+    case.wait_out(running["last_out"])
+    case.load_grid(grid, rows, columns)
+    case.configure(cfg)
+
+    # Every event below follows an idle stretch: the last output handed over, no ring frame,
+    # no request pending, and then this many core cycles with the input quiet
+    idle_cycles = 600
+
+    def quiet(info=None):
+        if info is not None:
+            case.wait_out(info["last_out"])
+        case.core_wait(idle_cycles)
+
+    def content():
+        return mixed_frame(rng, width, height) if rng.randrange(2) else detail_frame(rng, width, height)
+
+    def released_frame(**options):
+        info = case.frame(content(), gate=True, **options)
+        case.release()
+        return info
+
+    def settings(noise_offset, core_gain, edge_shift):
+        changed = noise_config(width, height, 4, 4)
+        changed.noise_offset, changed.core_gain, changed.edge_shift = noise_offset, core_gain, edge_shift
+        changed.blend = tuple(rng.randrange(0, 128) for _ in range(16))
+        return changed
+
+    # Baseline frame, then a full frame after a blank
+    case.step()
+    info = released_frame()
+    case.step()
+    quiet(info)
+    info = released_frame()
+
+    # First pixel alone after a blank: the TUSER pixel, then nothing for 500 cycles
+    case.step()
+    quiet(info)
+    info = released_frame(idle=lambda y, x: 500 if (y, x) == (0, 1) else 0)
+    case.core_cycles += 500
+
+    # A stray pixel without TUSER alone after a blank. It is dropped, and ERR_MISSING_SOF must
+    # reach STATUS with the core idle again. The W1C write is made while idle.
+    case.step()
+    quiet(info)
+    case.stray_beat(rng.randrange(4096))
+    case.release()
+    case.wait_in(len(case.beats) - 1)
+    quiet()
+    case.read_status(model.ERR_MISSING_SOF, errors)
+    quiet()
+    case.clear_status(model.ERR_MISSING_SOF)
+    case.read_status(0, errors)
+
+    # Back to back with no blank, then a blank of one cycle
+    case.step()
+    quiet()
+    case.frame(content(), gate=True)
+    case.frame(content(), idle_first=0)
+    info = case.frame(content(), idle_first=1)
+    case.release()
+
+    # A valid beat every fourth cycle
+    case.step()
+    quiet(info)
+    info = released_frame(idle=3, idle_first=3)
+
+    # tvalid low for long stretches: between lines, in mid-line, and before the last pixel
+    case.step()
+    quiet(info)
+    drops = {(5, 0): 700, (9, 29): 700, (height - 1, width - 1): 700}
+    info = released_frame(idle=lambda y, x: drops.get((y, x), 0))
+    case.core_cycles += sum(drops.values())
+
+    # A short last line: the fill ends the frame and ERR_SHORT_LINE must reach STATUS while
+    # the core goes idle
+    case.step()
+    quiet(info)
+    info = released_frame(short=(height - 1, 9))
+    quiet(info)
+    case.read_status(model.ERR_SHORT_LINE, errors)
+    case.clear_status(model.ERR_SHORT_LINE)
+    case.read_status(0, errors)
+
+    # Register writes while idle, read back; COMMIT while idle; a frame on the new set
+    case.step()
+    quiet()
+    second = settings(3000, 70, 5)
+    case.program(second)
+    case.read(model.REG_NOISE_OFFSET, second.noise_offset)
+    case.read(model.REG_CORE_GAIN, second.core_gain)
+    quiet()
+    case.commit()
+    case.wait_committed()
+    quiet()
+    info = released_frame()
+
+    # GRID_WRITE while idle, one word at a time; a frame on the new node
+    case.step()
+    quiet(info)
+    taps = sharpen_grid(rng, 1, 1)[0][0]
+    for waddr, word in model.node_words(1, 2, taps):
+        case.grid_write(waddr, word)
+        case.poll_status(model.STATUS_GRID_PENDING, 0)
+        quiet()
+    info = released_frame()
+
+    # BIST_START while idle; the result in STATUS, then a frame on the cleared grid
+    case.step()
+    quiet(info)
+    case.bist_start()
+    case.poll_status(done, done)
+    case.check_capture(done | fail | bist_pending, done)
+    case.read(model.REG_BIST_RESULT, 0, 0x3FFF)
+    case.bist_cleared()
+    quiet()
+    info = released_frame()
+
+    # Grid loaded again while idle
+    case.step()
+    quiet(info)
+    case.load_grid(grid, rows, columns)
+    quiet()
+    info = released_frame()
+
+    # Core reset while idle; no LOST, then a full configuration and a frame
+    case.step()
+    quiet(info)
+    case.reset(False, 6, phase=90, bound_ready=True)
+    case.wait_probes()
+    case.read_status(0, lost | errors)
+    third = settings(800, 120, 3)
+    grid = sharpen_grid(rng, 2, 5)
+    case.load_grid(grid, rows, columns)
+    case.configure(third)
+    info = released_frame()
+
+    # Ring reset while idle; a full configuration and a frame
+    case.step()
+    quiet(info)
+    case.reset(True, 3, phase=77)
+    case.read(model.REG_ID, model.ID_VALUE)
+    case.wait_probes()
+    case.read_status(0, 0x1F3F)
+    fourth = settings(5000, 30, 8)
+    grid = sharpen_grid(rng, 2, 5)
+    case.load_grid(grid, rows, columns)
+    case.configure(fourth)
+    info = released_frame()
+
+    # m_axis held in the trailing rows and on the last pixel; idle from the last output beat
+    case.step()
+    quiet(info)
+    last = case.frame_count
+    holds = {(last, height - 2, 10): 300, (last, height - 1, 0): 200,
+             (last, height - 1, width - 1): 150}
+    info = released_frame(stall=lambda frame_id, y, x: holds.get((frame_id, y, x), 0),
+                          latency=False)
+    quiet(info)
+
+    # The output drains with the input idle, and the next TUSER pixel is offered from the
+    # edge of the last output beat. The opening is set by the second-to-last output beat,
+    # since the bench offers a released beat at the second edge after its release.
+    case.step()
+    info = released_frame()
+    following = case.frame(content(), gate=True)
+    case.wait_out(info["last_out"] - 1)
+    case.release()
+    case.wait_out(following["last_out"])
+
+    # The same with m_axis held on the second-to-last pixel
+    case.step()
+    quiet()
+    last = case.frame_count
+    info = released_frame(stall=lambda frame_id, y, x: 400 if (frame_id, y, x) == (
+        last, height - 1, width - 2) else 0, latency=False)
+    following = case.frame(content(), gate=True)
+    case.wait_out(info["last_out"] - 1)
+    case.release()
+    case.wait_out(following["last_out"])
+    case.read_status(0, lost | errors)
 
 
 CASES_BUILT = (

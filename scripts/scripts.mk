@@ -12,8 +12,8 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
 CHECK_SPEF    ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE).spef)
 SCAN_CHAINS   ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: project-checks scan-shift-sim xprop-sim power sram-duty design-targets spare-report review-sims
-project-checks: scan-shift-sim xprop-sim power sram-duty design-targets spare-report review-sims
+.PHONY: project-checks scan-shift-sim xprop-sim power sram-duty design-targets spare-report review-sims trunk-checks
+project-checks: scan-shift-sim xprop-sim power sram-duty design-targets spare-report review-sims trunk-checks
 
 # CELL MODELS
 # The kit models RVT cells only. The same behaviour serves the LVT and SLVT
@@ -82,6 +82,33 @@ review-sims: $(REVIEW_LOGS)
 	    echo "PASS $$(basename $$log .log): $$(grep -m1 '^REVIEW PASS' $$log | cut -c13-)"; \
 	  else \
 	    echo "FAIL $$(basename $$log .log): $$(grep -m1 'REVIEW FAIL\|rror' $$log || tail -1 $$log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# TRUNK GATE CHECKS
+# Every testbench run of design.json at RTL, with the trunk gate's assertions
+# (tb/kdb_clock_checks.sv) bound into the design. The sign-off's bench may
+# not look inside the design, so they run here. A run passes on BENCH PASS
+# with no ERROR line and a clean exit.
+TRUNK_DIR      = $(SCRIPTS_OUT)/trunk_checks
+BENCH_PLUSARGS = python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1])])'
+BENCH_RUNS    := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+TRUNK_LOGS     = $(foreach run,$(shell seq 0 $$(( $(BENCH_RUNS) - 1 ))),$(TRUNK_DIR)/run_$(run).log)
+
+$(TRUNK_DIR)/run_%.log: tb/kdb_clock_checks.sv tb/kazoo_dbl_tb.sv design.json $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+	@mkdir -p $(@D)
+	$(call sim_run,$(RTL_FILES) tb/kazoo_dbl_tb.sv $(SRAM_MODELS) tb/kdb_clock_checks.sv,$(CELL_MODELS),kazoo_dbl_tb,$$($(BENCH_PLUSARGS) $*),$@.tmp,300)
+	mv $@.tmp $@
+
+trunk-checks: $(TRUNK_LOGS)
+	@test -n "$(TRUNK_LOGS)" || { echo "FAIL trunk checks: no bench runs in design.json"; exit 1; }
+	@status=0; for run in $(shell seq 0 $$(( $(BENCH_RUNS) - 1 ))); do \
+	  log=$(TRUNK_DIR)/run_$$run.log; name="$$($(BENCH_PLUSARGS) $$run)"; \
+	  if [ "$$(grep -v '^simulator exit' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'ERROR\|BENCH FAIL' $$log \
+	     && grep -q '^simulator exit 0$$' $$log; then \
+	    echo "PASS $$name"; \
+	  else \
+	    echo "FAIL $$name: $$(grep -m1 'ERROR\|BENCH FAIL' $$log || tail -2 $$log | head -1)"; status=1; \
 	  fi; \
 	done; exit $$status
 
