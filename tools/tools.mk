@@ -9,7 +9,9 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) --version; $(SIM) --version; 
 
 # KIT VIEWS
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS = $(foreach flavor,LVT SLVT,\
+# Every threshold the layout may place, so that a netlist with RVT cells from
+# the Vt recovery reads.
+SLOW_LIBS = $(foreach flavor,LVT SLVT RVT,\
               $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib.gz)) \
               $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
 SRAM_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib
@@ -32,7 +34,7 @@ endef
 # runs in the real folder with its inputs one level down. Stitched chains
 # drive scan_out, which the RTL ties low: the port is taken off both sides,
 # and scan_en is held low.
-EQUIV_IGNORED_CELLS = TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
+EQUIV_IGNORED_CELLS = TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL TAPCELL_ASAP7_75t_R
 EQUIV_BUDGET_S = 900
 quote_list = [$(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))]
 space := $(subst ,, )
