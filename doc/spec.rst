@@ -1459,6 +1459,32 @@ less certain of the two. Cells with no timed path (ties and constant nets)
 are counted as free to swap. RVT cells slow the hold paths as well, so some
 of the 5,545 hold buffers may become removable.
 
+Recovery stage
+~~~~~~~~~~~~~~
+
+The routed stages are extracted with OpenROAD and the kit's rules, as the
+sign-off extracts, and the SDC is read after the parasitics, so that the
+port budgets count from the same reference register. The flow reads copies
+of the SEQ Liberty whose clock gates pass the falling clock edge without a
+condition, as the sign-off times them. On run 011's layout the flow's setup
+at SS then read within 0.4 ps of the sign-off's in func and bist, where it
+had read 8 ps low. Shift setup still reads about 8 ps low, with 5.7 ns of
+slack.
+
+After the ECO, the stage ``7_vt_recovery`` swaps SLVT cells to LVT and then
+LVT cells to RVT, to twins of the same outline and pins, so no wire moves.
+It times func, shift and bist at SS and FF on one extraction, and a group
+of swaps stands only where every mode keeps 25 ps of setup at SS and 9 ps of
+hold at FF (the 20 ps and 6 ps of the targets with a guard), or loses none
+where the entry was already below. Cells are taken in falling order of
+slack, in groups of 1,024 that are split in halves down to 16 where a floor
+breaks, and a pass ends after two whole groups give no swap. Clock buffers,
+clock gates, spares, taps and dont_touch cells keep their threshold, and
+seven RVT cells whose FF view has other arcs than the SS view (HAxp5 and
+the XOR2 and XNOR2 sizes) are not used. Repair stages never place RVT. The
+stage writes every swap and refusal with its reason to
+``reports/7_vt_recovery.rpt``.
+
 Test
 ----
 

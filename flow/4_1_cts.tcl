@@ -52,8 +52,11 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
 # CLOCK TREE
 # Clock gates are kept as they are, and the branches behind them are
-# balanced against the rest of the tree.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# balanced against the rest of the tree. BUFx12 stays off the list: with it
+# the builder padded each gated branch with extra levels of large cells to
+# match the latency behind the trunk gate, and the tree drew about a quarter
+# more clock power at the same skew.
+clock_tree_synthesis -buf_list $cts_tree_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_slew $cts_max_slew -no_gate_clones
 
 # Walks up from a clock net through buffers and inverters. Returns the net

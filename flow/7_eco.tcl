@@ -12,9 +12,6 @@ foreach lib $fast_libs {
 read_db $design_dir/6_final.odb
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-set sdc_mode all
-read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 foreach {layer ohms} $cut_resistances {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -33,10 +30,9 @@ foreach {layer adjustment} $layer_adjustments {
 set eco_dir $design_dir/eco
 file mkdir $eco_dir $design_dir/reports
 
-proc extract_for_corners {spef} {
-  global rc_rules
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $spef
+source flow/extract.tcl
+proc extract_for_corners {name} {
+  set spef [signoff_extract $name]
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -96,7 +92,14 @@ proc report_slacks {label} {
   return $figures
 }
 
-extract_for_corners $eco_dir/7_eco_routed.spef
+extract_for_corners 7_eco_routed
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC finds when it is read. It is read after the parasitics, as
+# sign-off reads it, or the budgets take another register.
+set ::clock_tree_built 1
+set sdc_mode all
+read_sdc $sdc_file
 check_corner_latencies
 report_checks -path_delay min -corner fast -group_path_count 3 -format end
 report_checks -path_delay max -corner slow -group_path_count 3 -format end
@@ -149,34 +152,16 @@ proc changed_cells {masters_before} {
   return $changed
 }
 
-# LEAKAGE RECOVERY
-if {[file exists flow/leakage_recovery.tcl]} {
-  source flow/leakage_recovery.tcl
-}
-
 # WHAT IS LEFT TO REPAIR
 set before [report_slacks before]
-set swapped 0
-dict for {name master} $masters_before {
-  if {[[[$block findInst $name] getMaster] getName] ne $master} {
-    incr swapped
-  }
-}
-set reshaped [dict size [changed_cells $masters_before]]
-puts "cells that took another master before the repair: $swapped, $reshaped of them with another footprint"
 set needs_repair [expr {[dict get $before setup_slow] < $eco_setup_margin
   || [dict get $before hold_fast] < $eco_hold_margin
   || [dict get $before hold_slow] < $eco_hold_margin
   || [dict get $before slew_violations] > 0
-  || [dict get $before capacitance_violations] > 0
-  || $reshaped > 0}]
+  || [dict get $before capacitance_violations] > 0}]
 
 if {!$needs_repair} {
-  if {$swapped == 0} {
-    puts "eco: nothing to repair; the outputs are the final stage's, unchanged"
-  } else {
-    puts "eco: nothing to repair; the outputs are the final stage's with $swapped cells swapped in place"
-  }
+  puts "eco: nothing to repair; the outputs are the final stage's, unchanged"
 } else {
   # REPAIR
   remove_fillers
@@ -273,7 +258,7 @@ if {!$needs_repair} {
   check_placement -verbose
 
   # TIMING AFTER THE ECO
-  extract_for_corners $eco_dir/7_eco_final.spef
+  extract_for_corners 7_eco_final
   check_corner_latencies
   set after [report_slacks after]
   foreach {name margin} [list setup_slow $eco_setup_margin hold_fast $eco_hold_margin hold_slow $eco_hold_margin] {

@@ -9,9 +9,6 @@ read_db $design_dir/$stage.odb
 foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
-set ::clock_tree_built 1
-set sdc_mode func
-read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 foreach {layer ohms} $cut_resistances {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -19,18 +16,28 @@ foreach {layer ohms} $cut_resistances {
 set_extraction_rules_file $rc_rules
 
 # PARASITICS
+# Routed stages are extracted as sign-off extracts them, and the SDC is read
+# afterwards, because its port budgets count from the register nearest the
+# mean clock arrival that it finds when it is read. Estimates need the
+# clocks first.
+set ::clock_tree_built 1
+set sdc_mode func
 switch -glob -- $stage {
   4_* {
     set parasitics placement
+    read_sdc $sdc_file
     estimate_parasitics -placement
   }
   5_1_* {
     set parasitics global_route
+    read_sdc $sdc_file
     estimate_parasitics -global_routing
   }
   default {
+    source flow/extract.tcl
     set parasitics extracted
-    extract_parasitics -for_timing
+    read_spef [signoff_extract report_${stage}_$corner]
+    read_sdc $sdc_file
   }
 }
 

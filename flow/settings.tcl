@@ -8,7 +8,7 @@ set thread_count 4                          ;# pinned so that runs repeat
 # KIT
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set lib_dir $platform_dir/lib/NLDM
-set vt_flavors {L SL}                       ;# LVT first: it gives the flops and taps
+set vt_flavors {L SL R}                     ;# LVT first: it gives the flops and taps
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 foreach vt $vt_flavors {
@@ -22,35 +22,44 @@ foreach macro $macro_masters {
   lappend macro_libs $lib_dir/$macro.lib
 }
 
-# Setup is placed against the slow corner (SS, 0.63 V, 100 C).
-set slow_libs {}
-foreach vt $vt_flavors {
-  set flavor [dict get {L LVT SL SLVT R RVT} $vt]
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz]
+# The kit ships a second SIMPLE RVT view at FF (250407). Sign-off reads the
+# 211120 views, so every view is named by its date. The SEQ views are the
+# run-time copies whose clock gates pass the clock unconditionally
+# (flow/layout.mk).
+set cell_lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set seq_lib_dir $design_dir/liberty
+proc cell_libs {corner} {
+  global lib_dir seq_lib_dir vt_flavors cell_lib_dates
+  set libs {}
+  foreach vt $vt_flavors {
+    set flavor [dict get {L LVT SL SLVT R RVT} $vt]
+    dict for {group date} $cell_lib_dates {
+      if {$group eq "SEQ"} {
+        lappend libs $seq_lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_$date.lib
+      } else {
+        lappend libs $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$date.lib.gz
+      }
+    }
   }
-  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  return $libs
 }
-lappend slow_libs {*}$macro_libs
+
+# Setup is placed against the slow corner (SS, 0.63 V, 100 C).
+set slow_libs [concat [cell_libs SS] $macro_libs]
 
 # Hold is repaired against the fast corner (FF, 0.77 V, 0 C) as well. The
 # SRAMs have one view, which serves both corners.
-set fast_libs {}
-foreach vt $vt_flavors {
-  set flavor [dict get {L LVT SL SLVT R RVT} $vt]
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}_FF_nldm_2*.lib.gz]
-  }
-  lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib
-}
-lappend fast_libs {*}$macro_libs
+set fast_libs [concat [cell_libs FF] $macro_libs]
 set rc_rules $platform_dir/rcx_patterns.rules
 
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set tap_master TAPCELL_ASAP7_75t_L
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# RVT is left to the Vt recovery stage. Repair then keeps to LVT and SLVT,
+# and the recovery judges every RVT cell on the extracted layout in every
+# mode.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 
 # FLOORPLAN
 # The outline is a 3:2 landscape rectangle at 54% utilization, fixed at RTL
@@ -192,6 +201,7 @@ set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.
 
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}  ;# built by the tree builder
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 30                         ;# ps; port registers must lie within 30 ps of their mean
 set cts_max_slew 60                         ;# ps at the slow corner
@@ -219,7 +229,7 @@ set droute_seed 1
 
 # FINISH
 set filler_masters {}
-foreach vt $vt_flavors {
+foreach vt {L SL} {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
@@ -230,10 +240,22 @@ foreach vt $vt_flavors {
 set eco_setup_margin 20                     ;# ps
 set eco_hold_margin 10                      ;# ps
 
-# LEAKAGE RECOVERY
-# The ECO swaps SLVT cells to LVT only where the paths keep 36 ps of setup
-# slack, so that its later hold repair still has room for one buffer on such
-# a path. A BUFx2 hold buffer costs 26 ps at SS (median of the 4,309 in the
-# routed build of commit f2c0a3f), and 10 ps are kept on top of it.
-set leakage_setup_margin 36                 ;# ps, worst of both corners
-set leakage_hold_floor $hold_margin         ;# ps; a swap below it must lose no hold slack
+# VT RECOVERY
+# The specification asks at least 20 ps of setup at SS and 6 ps of hold at
+# FF in every mode. Run 011's layout, timed as this stage times it on
+# sign-off's extraction, read within 0.4 ps of sign-off in func and bist
+# and 15 ps low in shift setup, whose slack is some 5.8 ns. 5 ps of setup
+# and 3 ps of hold are kept as a guard.
+set vt_modes {func shift bist}
+set vt_setup_floor 25                       ;# ps, worst of every mode and corner
+set vt_hold_floor 9                         ;# ps
+set vt_batch 1024                           ;# cells swapped and timed together at first
+set vt_min_group 16                         ;# a group this small that breaks a floor is refused
+# Cells with less setup slack than the floor and this margin are refused
+# without a trial, to bound the run time, since each failed trial costs a
+# timing update. The margin was not tuned.
+set vt_trial_margin 20                      ;# ps
+# The FF views of these RVT cells have other timing arcs than their SS views
+# (the SIMPLE FF file is a later characterization), and the timer passes the
+# arcs that the SS view lacks by. They are no twins.
+set vt_unmatched_views {HAxp5 XNOR2x1 XNOR2x2 XNOR2xp5 XOR2x1 XOR2x2 XOR2xp5}

@@ -45,10 +45,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_CHECKS)/stage.txt $(call content,$(VIEWS_GDS))
 	mv $@.tmp $@
 
 # PARASITICS
-# The router's own extraction gave 9% more capacitance than sign-off's on
-# this layout, so the open timer extracts, as sign-off does.
-EXTRACT ?= openroad -no_init -no_splash -exit
-
+# EXTRACT comes from the layout's make include.
 $(VIEWS_CHECKS)/extracted.spef: $(VIEWS_CHECKS)/stage.txt $(call content,flow/views_extract.tcl $(LAYOUT_SETTINGS) $(VIEWS_DEF))
 	@mkdir -p $(VIEWS_LOGS)
 	VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$@.tmp $(EXTRACT) flow/views_extract.tcl > $(VIEWS_LOGS)/extract.log 2>&1 \

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/kazoo_dbl/1_synth.v"
-def = "build/kazoo_dbl/7_eco.def"
-gds = "build/kazoo_dbl/7_eco.gds"
+def = "build/kazoo_dbl/7_vt_recovery.def"
+gds = "build/kazoo_dbl/7_vt_recovery.gds"
 
 # GOALS
 # Timing margins of releases 1.0 to 1.3, held in every mode
