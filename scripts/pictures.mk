@@ -5,15 +5,15 @@
 
 PICTURES_DIR    ?= $(LAYOUT_DIR)/pictures
 PICTURE_WIDTH   ?= 1800
-PICTURE_LEFS     = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+PICTURE_LEFS     = $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 PICTURE_SCRIPTS  = scripts/picture.py
 PAINT            = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 
 # The final layout is drawn once it exists, else the placed one.
 PLACEMENT_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/$(FINAL_STAGE).def),$(FINAL_STAGE),3_3_detail_place)
 
-.PHONY: pictures placement-image congestion-image spare-image
-pictures: placement-image congestion-image route-image spare-image
+.PHONY: pictures placement-image congestion-image spare-image vt-image
+pictures: placement-image congestion-image route-image spare-image vt-image
 
 # The layout pictures' own rule follows its Tcl script only.
 $(LAYOUT_DIR)/3_3_detail_place.png $(LAYOUT_DIR)/$(FINAL_STAGE).png: scripts/frame_image.py $(PICTURE_SCRIPTS)
@@ -50,3 +50,12 @@ $(LAYOUT_DIR)/spares.png: $(call content,$(LAYOUT_DIR)/$(PLACEMENT_STAGE).def) s
 	  -rd width=$(PICTURE_WIDTH) -r scripts/spare_image.py
 
 spare-image: $(LAYOUT_DIR)/spares.png
+
+# THRESHOLD-VOLTAGE MAP
+# Cells coloured RVT, LVT or SLVT by their master's suffix
+$(PICTURES_DIR)/vt_$(PLACEMENT_STAGE).png: $(call content,$(LAYOUT_DIR)/$(PLACEMENT_STAGE).def) scripts/vt_image.py $(PICTURE_SCRIPTS)
+	@mkdir -p $(@D)
+	$(PAINT) -rd def_file=$(LAYOUT_DIR)/$(PLACEMENT_STAGE).def -rd "lef_files=$(PICTURE_LEFS)" -rd out_file=$@ \
+	  -rd width=$(PICTURE_WIDTH) -r scripts/vt_image.py
+
+vt-image: $(PICTURES_DIR)/vt_$(PLACEMENT_STAGE).png
