@@ -1477,8 +1477,12 @@ It times func, shift and bist at SS and FF on one extraction, and a group
 of swaps stands only where every mode keeps 25 ps of setup at SS and 9 ps of
 hold at FF (the 20 ps and 6 ps of the targets with a guard), or loses none
 where the entry was already below. Cells are taken in falling order of
-slack, in groups of 1,024 that are split in halves down to 16 where a floor
-breaks, and a pass ends after two whole groups give no swap. Clock buffers,
+slack, in groups of 1,024 that are split in halves where a floor breaks,
+down to 4 cells in the SLVT pass and 16 in the LVT pass, and a pass ends
+after two whole groups give no swap. LVT cells with less than 100 ps of
+setup slack on entry are not tried: on the layout of commit a3612b9 only
+96 of the 7,070 cells between 60 and 100 ps swapped, and their failing
+groups took most of the stage's 31 minutes. Clock buffers,
 clock gates, spares, taps and dont_touch cells keep their threshold, and
 seven RVT cells whose FF view has other arcs than the SS view (HAxp5 and
 the XOR2 and XNOR2 sizes) are not used. Repair stages never place RVT. The

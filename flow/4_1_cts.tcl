@@ -57,7 +57,8 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 # match the latency behind the trunk gate, and the tree drew about a quarter
 # more clock power at the same skew.
 clock_tree_synthesis -buf_list $cts_tree_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew -no_gate_clones
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -no_gate_clones \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 # Walks up from a clock net through buffers and inverters. Returns the net
 # reached at the first cell that is neither (a clock gate, or the port), and

@@ -320,6 +320,11 @@ foreach name [lsort $names] {
                        [get_full_name $worst] $slack - -]
     continue
   }
+  if {$vt eq "L" && $setup < $vt_lvt_trial_slack} {
+    lappend entries [list $name [$master getName] $twin refused "not tried, under $vt_lvt_trial_slack ps of setup" \
+                       - - [format %.1f $setup] -]
+    continue
+  }
   dict lappend candidates $vt [list $cell $name [$master getName] $twin $setup]
 }
 puts "vt recovery: [llength [dict get $candidates SL]] SLVT and [llength [dict get $candidates L]] LVT candidates, [llength $entries] cells refused outright"
@@ -330,8 +335,8 @@ puts "vt recovery: [llength [dict get $candidates SL]] SLVT and [llength [dict g
 # entry go first, in groups. A group stands when every mode keeps setup at
 # SS and hold at FF at or above its floor, or no worse than on entry where
 # the entry was already under it. A group that breaks a floor is undone and
-# split in halves. A group of vt_min_group cells or fewer that still breaks
-# one is refused as a whole, with the mode, corner and worst slack that
+# split in halves. A group of vt_min_group cells or fewer (vt_min_group_slvt
+# in the SLVT pass) that still breaks one is refused as a whole, with the mode, corner and worst slack that
 # stopped it. Judging every scene's worst slack needs one timing update a
 # group, where watching each cell's own pins took over half an hour.
 proc floor_broken {} {
@@ -360,8 +365,8 @@ proc record_swap {candidate} {
   lappend entries [list $name $from $to swapped - - - [format %.1f $setup] -]
 }
 
-proc swap_group {group} {
-  global entries vt_min_group group_count
+proc swap_group {group min_group} {
+  global entries group_count
   incr group_count
   foreach candidate $group {
     replace_cell [lindex $candidate 0] [lindex $candidate 3]
@@ -376,7 +381,7 @@ proc swap_group {group} {
   foreach candidate $group {
     replace_cell [lindex $candidate 0] [lindex $candidate 2]
   }
-  if {[llength $group] <= $vt_min_group} {
+  if {[llength $group] <= $min_group} {
     lassign $broken side scene slack
     foreach candidate $group {
       lassign $candidate cell name from to setup
@@ -386,8 +391,8 @@ proc swap_group {group} {
     return
   }
   set half [expr {[llength $group] / 2}]
-  swap_group [lrange $group 0 [expr {$half - 1}]]
-  swap_group [lrange $group $half end]
+  swap_group [lrange $group 0 [expr {$half - 1}]] $min_group
+  swap_group [lrange $group $half end] $min_group
 }
 
 # Cells come in falling order of slack, so once two whole batches in a row
@@ -400,7 +405,8 @@ foreach vt {SL L} {
   set barren 0
   for {set first 0} {$first < [llength $queue]} {incr first $vt_batch} {
     set before [dict get $swap_count $vt]
-    swap_group [lrange $queue $first [expr {$first + $vt_batch - 1}]]
+    swap_group [lrange $queue $first [expr {$first + $vt_batch - 1}]] \
+      [expr {$vt eq "SL" ? $vt_min_group_slvt : $vt_min_group}]
     puts "vt recovery: [expr {min($first + $vt_batch, [llength $queue])}] of [llength $queue] $vt candidates tried, $group_count groups timed"
     set barren [expr {[dict get $swap_count $vt] == $before ? $barren + 1 : 0}]
     if {$barren == 2} {
@@ -453,7 +459,7 @@ foreach vt {L SL R} {
 }
 puts $report [format "%-4s %8d %8d %12.1f %12.1f" all {*}$totals]
 puts $report ""
-puts $report [format "%-11s %10s %10s %10s %10s" scene setup_before setup_after hold_before hold_after]
+puts $report [format "%-11s %10s %10s %10s %10s" scene setup_before hold_before setup_after hold_after]
 foreach scene $scenes {
   puts $report [format "%-11s %10.1f %10.1f %10.1f %10.1f" $scene {*}[dict get $slacks_before $scene] \
                   {*}[dict get $slacks_after $scene]]

@@ -205,6 +205,11 @@ set cts_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}  ;# built by the tree
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 30                         ;# ps; port registers must lie within 30 ps of their mean
 set cts_max_slew 60                         ;# ps at the slow corner
+# Leaf clusters are held to 24 registers within 40 um. Left to itself the
+# builder made leaves of 8 or 9 registers spread wide behind the trunk gate,
+# and a tree of 9 levels and some 850 buffers.
+set cts_cluster_size 24
+set cts_cluster_diameter 40                 ;# um
 set sram_clock_pin clk
 set clock_leaf_buffer BUFx4_ASAP7_75t_L     ;# SRAM clock pins and gated clocks left without a tree
 set sram_clock_lateness 10                  ;# ps an SRAM may be clocked after the mean register
@@ -251,10 +256,15 @@ set vt_setup_floor 25                       ;# ps, worst of every mode and corne
 set vt_hold_floor 9                         ;# ps
 set vt_batch 1024                           ;# cells swapped and timed together at first
 set vt_min_group 16                         ;# a group this small that breaks a floor is refused
+set vt_min_group_slvt 4                     ;# the same for SLVT, whose swaps save about 7 times more
 # Cells with less setup slack than the floor and this margin are refused
 # without a trial, to bound the run time, since each failed trial costs a
 # timing update. The margin was not tuned.
 set vt_trial_margin 20                      ;# ps
+# LVT cells under this setup slack on entry are not tried. In a full trial
+# on the layout of commit a3612b9, 96 of the 7,070 between 60 and 100 ps
+# swapped, and their failing groups took most of the stage's half hour.
+set vt_lvt_trial_slack 100                  ;# ps
 # The FF views of these RVT cells have other timing arcs than their SS views
 # (the SIMPLE FF file is a later characterization), and the timer passes the
 # arcs that the SS view lacks by. They are no twins.
