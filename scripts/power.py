@@ -9,6 +9,9 @@ import sys
 
 WINDOWS = ["full", "idle", "partial"]
 RATIO_LIMITS = {"idle": 15.0, "partial": 40.0}   # percent of full load, standard cells
+POWER_LIMITS = {"full": 16.90, "idle": 1.70, "partial": 6.00}   # mW, standard cells, release 1.4
+LEAKAGE_LIMIT = 0.60                            # mW, standard cells, every window, release 1.4
+PENDING_PREFIX = "project:power:"               # rows of the pending list that this check reads
 MIN_ANNOTATED = 0.95
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 UNITS = ["u_stream_in", "u_line_buffer", "u_window", "u_coef_interp", "u_mult_array", "u_noise_ctrl", "u_stream_out",
@@ -310,6 +313,17 @@ def used_spares(path):
     return [row["instance"] for row in rows]
 
 
+def read_pending(path):
+    """Rows of the pending list under this check: {item: reason}."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and words[0].startswith(PENDING_PREFIX):
+                rows[words[0][len(PENDING_PREFIX):]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the three workload windows.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -320,14 +334,29 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--used-spares", default="", help="list of the spares that a fix has taken")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--pending", default="", help="pending list whose project:power: rows hold missed targets")
     args = parser.parse_args()
 
     failed = 0
+    pending = read_pending(args.pending) if args.pending else {}
+    listed, missed = set(), set()
 
     def item(name, passed, detail):
         nonlocal failed
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         failed += not passed
+
+    # A target that the pending list holds prints as PENDING with the row's
+    # reason. A row under which nothing fails is an error.
+    def target(name, key, passed, detail):
+        nonlocal failed
+        if key in pending:
+            listed.add(key)
+            if not passed:
+                missed.add(key)
+                print(f"PENDING {name}: {detail} ({PENDING_PREFIX}{key}: {pending[key]})")
+                return
+        item(name, passed, detail)
 
     # ANALYSIS
     os.makedirs(args.reports, exist_ok=True)
@@ -426,6 +455,25 @@ def main():
             item(f"{window} ratio", ratio <= limit, f"{ratio:.1f}% of full load, limit {limit:.0f}%")
         else:
             item(f"{window} ratio", False, "no figure to compare")
+
+    # RELEASE 1.4 TARGETS
+    for window, limit in POWER_LIMITS.items():
+        if window in cells:
+            target(f"{window} target", f"{window}_mw", cells[window] <= limit,
+                   f"standard cells {cells[window]:.3f} mW, limit {limit:.2f} mW")
+        else:
+            item(f"{window} target", False, "no figure to compare")
+    for window in WINDOWS:
+        if window in breakdowns:
+            leakage = breakdowns[window]["total", "standard_cells"]["leakage"]
+            target(f"{window} leakage target", "leakage_mw", leakage <= LEAKAGE_LIMIT,
+                   f"standard-cell leakage {leakage:.3f} mW, limit {LEAKAGE_LIMIT:.2f} mW")
+        else:
+            item(f"{window} leakage target", False, "no breakdown")
+    for key in sorted(set(pending) - listed):
+        item("pending list", False, f"{PENDING_PREFIX}{key} names no target of this check")
+    for key in sorted(listed - missed):
+        item("pending list", False, f"{PENDING_PREFIX}{key} holds a target that is met")
 
     # SPARE CELLS
     # Spares that no fix has taken keep their inputs tied, so they should draw

@@ -145,11 +145,11 @@ POWER_DIR        = $(SCRIPTS_OUT)/power
 POWER_PARASITICS ?= $(if $(CHECK_SPEF),spef,$(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),extract,estimate))
 
 power: $(WORKLOAD_DIR)/activity.log $(CHECK_DEF) $(CHECK_SPEF) scripts/power.tcl constraints/kazoo_dbl_func.sdc \
-       flow/used_spares.csv
+       flow/used_spares.csv signoff/pending
 	@mkdir -p $(POWER_DIR)
 	$(call report,python3 scripts/power.py --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --parasitics $(POWER_PARASITICS) \
 	  --sdc constraints/kazoo_dbl_func.sdc --activity $(WORKLOAD_DIR) --reports $(POWER_DIR) \
-	  --used-spares flow/used_spares.csv,$(POWER_DIR)/result.txt)
+	  --used-spares flow/used_spares.csv --pending signoff/pending,$(POWER_DIR)/result.txt)
 
 # SRAM DUTY
 sram-duty: $(WORKLOAD_DIR)/activity.log
