@@ -956,10 +956,13 @@ gate-level run were made.
        must delay the small branch to match, and the buffers that do so run
        at idle. Those buffers are not in the plan's 0.80 mW idle saving
      - minor
-     - Proposed: the layout reports the spread of the ``s_axis`` and
-       ``m_axis`` register clocks about their mean, and the power check
-       counts the running branch's buffers apart
-     - Not checked, since no layout of the trunk gate exists
+     - Taken: the power check counts the ungated branch's buffers apart
+       (36 buffers, 0.129 mW at idle in run 013), and the sign-off's clocks
+       check holds the port registers' spread
+     - Run 013: the sign-off reads a port register spread of 43.8 ps at SS
+       (``port_skew_ns``), against 21.4 ps in release 1.3. That passes the
+       sign-off's limit of 45.45 ps but not the 30 ps of the Kazoo-DBL
+       specification, section Clock tree, so this row stays open
    * - R6-5
      - The plan's leakage estimate and rule disagree:
 
@@ -980,11 +983,13 @@ gate-level run were made.
        The leakage and idle targets keep a wide margin either way (about
        0.36 mW against 0.60 mW, and 0.84 mW against 1.70 mW)
      - minor
-     - Proposed: state the saving as 85% of the leakage of the cells above
-       the threshold, and give the stage's floor as the rule, with 100 ps
-       and 60 ps named as the counting thresholds of the estimate
+     - Taken in part: section Threshold-voltage mix now gives the stage's
+       floors (25 ps of setup, 9 ps of hold) as the rule, and the 60 and
+       100 ps figures stay the estimate's counting thresholds. The plan's
+       saving column was not rewritten
      - Arithmetic on the figures of the Kazoo-DBL specification, section
-       Threshold-voltage mix. Nothing to run
+       Threshold-voltage mix. Run 013 measured 0.56 mW of leakage against
+       0.95 mW in release 1.3
    * - R6-6
      - The SLVT limit and the spares. Release 1.3 has 1,535 SLVT cells of
        53,402 (2.9%) against 28%, and the recovery only lowers the count.

@@ -37,9 +37,11 @@ across a ring reset (Kazoo-DBL interface, section Resets). In scan shift both po
 
 Boundary timing is counted from the mean clock arrival at the block's port
 registers. That arrival is the reference to balance against at the top. The
-clock insertion delays of release 1.2 (run 009), from the clock port to the
-registers, are below. Release 1.3 keeps release 1.2's clock tree, which the
-sign-off's frozen check holds, so they stand for it too.
+clock insertion delays of release 1.4 (run 013) are below: the reference
+from the sign-off's timing, and the earliest and latest register or macro
+from the comparison of the timing models with the block (``compare.txt`` in
+the views folder). Release 1.4 builds a new tree, with a clock gate at the
+root of ``core_clk``, so the chip must balance its clocks to these arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -51,26 +53,25 @@ sign-off's frozen check holds, so they stand for it too.
      - Earliest to latest register
    * - ``core_clk``
      - SS
-     - 224.5 ps
-     - 185.5 to 261.2 ps
+     - 264.9 ps
+     - 246.3 to 342.7 ps
    * - ``core_clk``
      - FF
-     - 131.6 ps
-     - 106.1 to 153.2 ps
+     - 154.9 ps
+     - 141.4 to 194.2 ps
    * - ``ring_clk``
      - SS
-     - 126.9 ps
-     - 115.4 to 153.4 ps
+     - 186.1 ps
+     - 175.9 to 222.6 ps
    * - ``ring_clk``
      - FF
-     - 73.9 ps
-     - 66.8 to 88.7 ps
+     - 110.7 ps
+     - 104.4 to 131.8 ps
 
-These differ from release 1.1's (``core_clk`` 217.6 ps and ``ring_clk``
-165.5 ps at SS), because the clock tree was built again, so the chip must
-balance its clocks to the new reference arrivals.
+Release 1.3's reference arrivals were 224.5 ps (``core_clk``) and 126.9 ps
+(``ring_clk``) at SS (run 009).
 
-The block's hold slack at FF is +9.5 ps in every mode (run 009). Flat
+The block's hold slack at FF is +9.1 ps in every mode (run 013). Flat
 timing of two copies has read hold 4 to 6 ps worse inside a block than the
 block alone, so the chip should keep its own clock skew between the two
 copies' ports within that margin.
@@ -245,8 +246,8 @@ Test
 ----
 
 * Scan has 8 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
-  ``core_clk``, with 1,148 or 1,149 flops, and chain 7 is on ``ring_clk`` with
-  595 flops (run 009). The spare registers are on no chain. ASAP7's scan flop has only an inverted
+  ``core_clk``, with 1,149 or 1,150 flops, and chain 7 is on ``ring_clk`` with
+  595 flops (run 013). The spare registers are on no chain. ASAP7's scan flop has only an inverted
   output, so a chain may invert between its ends. The flop order is written
   by the layout flow with each build.
 * The two copies' chains can run side by side (16 tester channels) or be
@@ -278,8 +279,8 @@ Power and IR
 The block's static drop is at most 2.4% a rail at the workload's power, which
 is 3% at 1.25 times full-load power. For release 1.1, run 005 measured
 1.48% on VDD and 2.06% on VSS at the workload's power, and 1.85% and 2.57%
-at 1.25 times full load. Release 1.2 has the same grid and bumps, and its
-figures are given by its sign-off (run 009). Static drop adds along the supply
+at 1.25 times full load. Releases 1.2 to 1.4 have the same grid and bumps,
+and their figures are given by their sign-offs (runs 009, 011 and 013). Static drop adds along the supply
 path, so the chip's drop from its supply to the block's bumps comes on top,
 and the chip budgets its own share against the total.
 
@@ -317,6 +318,38 @@ Views
 ``build/kazoo_dbl/views``, and reads each one back. The LEF abstract and the
 two Liberty models are also kept in the repository under ``views/``, and the
 sign-off holds them equal to the ones just built.
+
+Release 1.4 is a new base layout, all layers, of release 1.3's function,
+which recovers power. For the chip this means:
+
+* Masks. Every layer is new, front end included. The GDS replaces release
+  1.3's.
+* Pins. Nothing changes: the sign-off holds the LEF abstract equal to
+  release 1.1's, and the outline, keep-out and pin plan are release 1.3's.
+* Views. The Liberty models (power and timing), the netlists, the SPEF and
+  the GDS are new. The netlists now hold RVT cells besides LVT and SLVT, so
+  flat timing, power and gate-level simulation at the top must read the
+  kit's RVT views too. The clock tree is new, with a clock gate at the root
+  of ``core_clk``, and the clock insertion delays of section Clocks moved
+  with it.
+* Power. Standard-cell power at SS on the workload is 16.638 mW at full
+  load, 0.997 mW at idle and 6.013 mW at partial load (run 013), against
+  17.197, 2.226 and 6.368 mW in release 1.3. Leakage is 0.56 mW in every
+  window. The trunk gate stops most of the block's clock at idle, so the
+  block's current steps up when the first pixel after a blank opens it, two
+  ``core_clk`` edges after the handshake.
+* Spares. The 928 spare cells of release 1.2's plan were placed again on
+  the same grid, all LVT and none in use (Kazoo-DBL specification, section
+  Spare cells). Release 1.3's fix is now part of
+  the RTL, so no spare carries it.
+* Function and software. Nothing changes at the ports. Between ring frames
+  ``ring_out_data`` now holds the last byte sent instead of following
+  ``ring_in_data``; the Kazoo-DBL interface gives it a meaning only while
+  ``ring_out_valid`` is 1.
+* Test. Every new clock gate takes ``scan_en`` as its test enable, so shift
+  is unchanged. The trunk gate also opens while the core reset is low, so a
+  reset in ``test_mode`` of a single ``core_clk`` edge still reaches every
+  register behind it (Kazoo-DBL design review, R6-2).
 
 Release 1.3 is a metal-only change of the release 1.2 base. It fixes the
 grid cleared by a memory test that the core took before a ring reset
