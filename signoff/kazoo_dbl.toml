@@ -282,14 +282,15 @@ says = "FAIL m_axis_tvalid"
 
 # The gate of the multiply array's first stage clocks 480 flops that carry
 # data beside a valid bit, so holding it open leaves the function and the
-# workload's windows unchanged. Opening it alone takes the idle ratio over
-# its limit. The DEF keeps the enable net, since the power check takes its
+# workload's windows unchanged. The trunk gate stops that clock at idle
+# anyway, so both gates are held open, which takes idle power over its
+# target. The DEF keeps the enable nets, since the power check takes its
 # activity from the netlist run.
 [[fault]]
 name = "clock_gate_held_open"
 build = "python3 tests/faults/hold_gate_open.py"
 command = "make power"
-says = "FAIL idle ratio"
+says = "FAIL idle target"
 needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.v", "build/kazoo_dbl/*.def", "build/scripts/cells/*.v",
          "build/scripts/workload/*.vcd"]
 

@@ -7,6 +7,7 @@ from built_files import make_variable
 
 MODULES = ("u_mult_array.", "u_coef_interp.")
 LVT = "_ASAP7_75t_L"
+RVT = "_ASAP7_75t_R"
 SLVT = "_ASAP7_75t_SL"
 
 
@@ -26,13 +27,14 @@ def main():
     masters = slvt_masters()
 
     def swap(master):
-        if master.endswith(LVT) and master[:-len(LVT)] + SLVT in masters:
-            return master[:-len(LVT)] + SLVT
+        for flavor in (LVT, RVT):
+            if master.endswith(flavor) and master[:-len(flavor)] + SLVT in masters:
+                return master[:-len(flavor)] + SLVT
         return master
 
     # DEF
-    # Every LVT cell of the multiply array and the coefficient interpolator
-    # becomes its SLVT twin, of the same size, as a threshold swap without a
+    # Every LVT and RVT cell of the multiply array and the coefficient
+    # interpolator becomes its SLVT twin, of the same size, as a threshold swap without a
     # limit would leave them. Together they hold far more cells than the
     # limit allows, whatever the rest of the design holds.
     lines = open(def_file).read().split("\n")
