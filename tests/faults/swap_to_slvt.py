@@ -63,7 +63,7 @@ def main():
         return match.group(1) + master + match.group(3)
 
     prefixes = "|".join(re.escape(module) for module in MODULES)
-    pattern = re.compile(rf"^(\s*)(\w+{LVT})(\s+\\(?:{prefixes}))", re.MULTILINE)
+    pattern = re.compile(rf"^(\s*)(\w+(?:{LVT}|{RVT}))(\s+\\(?:{prefixes}))", re.MULTILINE)
     text = pattern.sub(rename, open(netlist).read())
     if swapped == 0 or renamed != swapped:
         raise SystemExit(f"{swapped} cells swapped in {def_file} but {renamed} in {netlist}")
