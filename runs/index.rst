@@ -147,3 +147,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - n/a
      - 7,651
      - 012_baseline.rst
+   * - 013
+     - e2b5500, 8dd02c7
+     - Release 1.4 candidate: new base with the trunk gate, bank gates and Vt recovery; make signoff --record and views in a clean checkout, signoff --release on the same layout (SIGNOFF FAIL: faults, two planted faults not seen)
+     - +21.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 2 tracks at global route, cleared by detailed routing
+     - 0
+     - 7,682
+     - 013_release.rst

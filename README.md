@@ -9,26 +9,106 @@ takes 12-bit luma on AXI4-Stream at one pixel per cycle and is one flat hard
 macro, `kazoo_dbl`, in ASAP7 at 1.1 GHz, with about 50,000 placed cells and
 14 SRAM macros. The chip carries two copies.
 
-![Metal change of release 1.3](runs/011_metal_change.png)
+![Layout of release 1.4](runs/013_route.png)
 
-The picture above shows release 1.3's metal change on the release 1.2
-base, from run 011: the five nets routed again and the one spare in use.
-The routed layout of the base is `runs/009_route.png`, and
-`runs/009_spares.png` marks its spare-cell groups. The static IR map at
-1.25 times full load is `runs/009_ir_map.png`, and the global-route
-congestion map `runs/009_congestion.png`.
+The picture above is release 1.4's routed layout from run 013, and
+`runs/013_vt_map.png` colours its cells by threshold voltage. The static IR
+map at 1.25 times full load is `runs/013_ir_map.png`. Release 1.2's spare
+groups, which release 1.4 places again on the same grid, are marked in
+`runs/009_spares.png`.
 
-**Status: signed off, release 1.3.** Release 1.3 is the sign-off of commit
-02a9e43 (run 011): `make signoff SIGNOFF_FLAGS=--record` and `make views`
-in a clean checkout with an empty build folder, and `make` with
-`signoff run signoff/kazoo_dbl_eco.toml --release` in a second one. Both
-gave SIGNOFF PASS: 32 checks passed with `--release`, with antenna and
-levels not applicable and nothing left out, and 31 with `--record`, whose
-`record` check writes the figures and so does not compare them. The
-project checks passed every item on the routed netlist, the views were
-built equal to the committed ones, and `runs/signoff.csv` took the
-recorded figures, of which three moved slightly (run 011).
-`signoff/pending` is empty. The runs are recorded in `runs/`.
+**Status: release 1.4 is not signed off yet.** Its release run (run 013)
+read the same layout, byte for byte, in two sign-offs: `make signoff
+SIGNOFF_FLAGS=--record` and `make views` in a clean checkout with an empty
+build folder at commit e2b5500, and `signoff run signoff/kazoo_dbl.toml
+--release` at commit 8dd02c7, which adds only the recorded figures and two
+documents. Every check passed but `faults`, in which two of the eight
+planted faults were no longer seen: the trunk gate hides the held-open bank
+gate at idle, and the Vt recovery had left too few LVT cells for the SLVT
+fault to swap. Both faults are planted anew (commits 56025ed and
+3be6de2): `signoff run --only faults` on the same layout caught the
+clock-gate fault, and the SLVT fault, whose netlist pass then missed its
+RVT cells, fails the design-targets check when planted by hand. The faults
+check was not run again after that fix, and the whole release sign-off has
+to run again on the current commit. Partial-load standard-cell power, 6.013 mW against its target of
+6.00 mW, stands in `signoff/pending` after two attempts, and the power
+check prints it as PENDING. Release 1.3 (run 011, tag `v1.3`) is the last
+signed-off release. The runs are recorded in `runs/`.
+
+## Release 1.4
+
+Release 1.4 recovers power on a new base layout, all layers, of release
+1.3's function. It eases no target. The reason for changing the RTL after
+its freeze is the power baseline of release 1.3 (run 012): leakage was
+0.95 mW in every window, over 40% of idle, and the clock above the gates
+and on the ungated branches took 1.22 of the 2.23 mW at idle.
+
+- A trunk gate. One clock gate at the root of `core_clk` stops everything
+  but the stream input, the line timing's input side, the core side of the
+  crossings and the synchronizers once the core has been at rest for 16
+  cycles. Its enable is a flop set a cycle ahead from the units' busy
+  terms, the input handshake and the registered reset (Kazoo-DBL
+  specification, section Clock tree). In the workload's idle window the
+  trunk is stopped in 2,718 of 2,734 cycles.
+- Four more bank gates (the line buffer's BIST mismatch flags, the BIST
+  result, the ring node's byte fields and output byte), each with
+  `scan_en` as its test enable. The register census
+  (`scripts/register_census.py`) lists every bank with its gate, or the
+  reason it has none.
+- A fresh review of the plan and the RTL before layout (design review, R6-1
+  to R6-8) found two serious faults, both fixed before layout: the ring
+  node's new gates had no `scan_en` (R6-1), and a core reset in `test_mode`
+  over a single edge could meet a stopped trunk (R6-2). Each has a bench
+  in `tests/review` that fails without its fix. The trunk gate's
+  assertions (`tb/kdb_clock_checks.sv`) run in every testbench run with
+  `make trunk-checks`, since the sign-off's bench may not look inside the
+  design, and the blanking case now wakes the core from each event after
+  600 quiet cycles.
+- Three threshold voltages. The flow's last stage, `7_vt_recovery`, swaps
+  SLVT cells to LVT and LVT cells to RVT twins on the routed, extracted
+  layout, and keeps a group of swaps only where func, shift and bist hold
+  25 ps of setup at SS and 9 ps of hold at FF. It swapped 1,213 and 29,447
+  cells and reports every refusal with its reason.
+- The flow times as the sign-off does. It read 8 ps less setup at SS than
+  the sign-off on release 1.3, from its own extraction, the order in which
+  it read the SDC and its clock gate views. It now reads within 0.4 ps in
+  func and bist on run 011's layout.
+- A leaner clock tree. Without BUFx12 and with leaf clusters of at most 24
+  registers within 40 um, the tree has 635 buffers on both clocks, where
+  the first layout behind the trunk gate had 927.
+- For the chip: every layer, the Liberty models (power and timing), the
+  netlists with RVT cells, the SPEF and the GDS are new; the pins and
+  outline are not, and the sign-off's `rebuilt` check holds the LEF abstract
+  equal to release 1.1's. All 928 spares are placed again on release 1.2's
+  grid, LVT and unused (Kazoo-DBL integration notes, section Views).
+- Release 1.3's base machinery, the reverse patch to release 1.2's RTL and
+  the metal-only stage, left `main`; it builds at release 1.3's commit.
+
+| Standard cells at SS, mW | Release 1.3 (run 012) | Release 1.4 (run 013) | Target |
+|---|---|---|---|
+| Full load | 17.197 | 16.638 | at most 16.90 |
+| Idle | 2.226 (12.9%) | 0.997 (6.0%) | at most 1.70 |
+| Partial load | 6.368 (37.0%) | 6.013 (36.1%) | at most 6.00, pending |
+| Leakage, every window | 0.949 to 0.958 | 0.561 to 0.565 | at most 0.60 |
+| Sign-off `power_mw` on the workload | 64.29 | 63.78 mW | no higher than 64.29 |
+
+### How each release is rebuilt
+
+| Release | Signed-off commit | Run | How |
+|---|---|---|---|
+| 1.4 | not yet signed off | 013 | `make` and `make signoff` at the latest commit; run 013 read commits e2b5500 and 8dd02c7 |
+| 1.3 | 02a9e43 | 011 | `make` and `make signoff` at that commit (README at b97ab95, tag `v1.3`): the base from release 1.2's RTL by the reverse patch, then the metal stage |
+| 1.2 | a476861 | 009 | `make` and `make signoff` at that commit (README at b0dd592, tag `v1.2`) |
+| 1.1 | 14123fe | 008 | `make` and `make signoff` at that commit (README at 0052179, tag `v1.1`) |
+| 1.0 | 6be3de2 | 006 | `make` and `make signoff` at that commit (README at 096f272, tag `v1.0`) |
+
+Each commit builds with its own README's commands. Release 1.3's
+configuration `signoff/kazoo_dbl_eco.toml`, its reverse patch and its metal
+stage stay at its commit, and `main` signs off `signoff/kazoo_dbl.toml`
+again, as release 1.2 did. Release 1.1's ECO files (`eco/`,
+`flow/eco1.tcl` and `signoff/kazoo_dbl_eco1.toml`) stay at its commit too.
+The run records and their figures in `runs/signoff.csv` stay on `main` as
+history.
 
 ## Release 1.3
 
@@ -88,23 +168,6 @@ after the test. It eases no target.
 | Every other kind | 0 | as placed (section Spare cells of the specification) | as placed |
 | All cells | 1 | 927 of 928 | 15 of 16 |
 
-### How each release is rebuilt
-
-| Release | Signed-off commit | Run | How |
-|---|---|---|---|
-| 1.3 | 02a9e43 | 011 | `make` and `make signoff` at that commit: the base from release 1.2's RTL by the reverse patch, then the metal stage |
-| 1.2 | a476861 | 009 | `make` and `make signoff` at that commit (README at b0dd592, tag `v1.2`) |
-| 1.1 | 14123fe | 008 | `make` and `make signoff` at that commit (README at 0052179, tag `v1.1`) |
-| 1.0 | 6be3de2 | 006 | `make` and `make signoff` at that commit (README at 096f272, tag `v1.0`) |
-
-Each commit builds with its own README's commands. Release 1.1's ECO files
-(`eco/`, `flow/eco1.tcl` and `signoff/kazoo_dbl_eco1.toml`) stay at its
-commit and left `main` when release 1.1 was folded into the sources. Their
-run records (runs 007 and 008) and their figures in `runs/signoff.csv`
-stay on `main` as history. Release 1.2's configuration,
-`signoff/kazoo_dbl.toml`, stays at its commit, and `main` signs off the
-metal change with `signoff/kazoo_dbl_eco.toml` under the same name.
-
 ## Release 1.2
 
 Release 1.2 is a new base layout of release 1.1's function, with spare
@@ -163,39 +226,69 @@ every window, 0.06% of full-load and 0.49% of idle standard-cell power
 
 ## Targets and results
 
-The figures are release 1.3's, from run 011. The metal change moved none of
-release 1.2's figures (run 009) beyond the last digit.
+The figures are release 1.4's, from run 013.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps | +33.4 ps in `func` and `bist`, +5,790 ps in `shift` | 011, sign-off slack |
-| Hold at SS and FF, every mode | 0 ps, and +6 ps kept at FF for flat timing of the two copies | +9.5 ps at FF in every mode, +17.9 ps at SS | 011, sign-off slack |
-| Throughput | 1,000 pixels per 1,000 cycles | 1,000 | 011, testbench `test=workload` |
+| Core clock, setup at SS with OCV | 909 ps, and +20 ps kept | +21.6 ps in `func` and `bist`, +5,573 ps in `shift` | 013, sign-off slack |
+| Hold at SS and FF, every mode | 0 ps, and +6 ps kept at FF for flat timing of the two copies | +9.1 ps at FF in every mode, +19.1 ps at SS | 013, sign-off slack |
+| Throughput | 1,000 pixels per 1,000 cycles | 1,000 | 013, testbench `test=workload` |
 | Luma latency | two lines plus 16 cycles | 8 cycles after input (y+2, x+2) at full and quarter rate | testbench `test=workload`, `test=partial` |
-| Placed cells | about 50,000 | 50,496, of which 928 spares, one in use | 011 |
-| Utilization | 54% | 53.5% | 011 |
-| Outline | 3:2 landscape, die area 36,785 to 36,786 um2 | 234.90 x 156.60 um, 36,785.3 um2 | 011, sign-off goals |
-| Pins | release 1.1's | LEF abstract equal to release 1.1's | 011, sign-off rebuilt |
-| Metal-only change | base layers, placement, pins and clock tree of release 1.2; no cell added, removed, moved or resized | 0 changes on each; 5 nets routed again; M2 to M5 and V1 to V4 changed | 011, sign-off frozen and goals, mask-change list |
-| Port register spread | within 30 ps of the mean (flow target) | `core_clk` 21.4 ps at SS, 10.0 ps at FF | 011, sign-off clocks |
-| SLVT share | at most 28% of cells | 3.04% (1,535 of 50,496) | 011, design-targets check |
-| Static IR drop | 2.4% at the workload's power (3% at 1.25 times full load) | VSS 2.04%, VDD 1.48% (2.56% and 1.85% scaled to 1.25 times full load) | 011, sign-off ir |
-| Idle power | at most 15% of full load | 12.9% (2.226 of 17.197 mW) | 011, power check |
-| Partial-load power | at most 40% of full load | 37.0% (6.368 mW) | 011, power check |
-| SRAM enable | none at idle, line buffer at most 50% | 0% at idle; line buffer 12.5%, grid store 14.1% at full load | 011, SRAM duty check |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) | 011, sign-off mutants |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 011, sign-off coverage |
-| DRC, LVS | no marker beyond a stock block's | no judged DRC marker on 77 of the die's 384 windows; LVS: 0 shorts, 0 opens | 011 |
-| Spare cells | about 1 to 2% of placed cells, each kind within 25 um of every site | 928 (1.8%), one in use, farthest 22.6 um | 011, spare-cell report |
+| Placed cells | about 50,000 | 50,707, of which 928 spares, none in use | 013 |
+| Utilization | 54% | 53.6% | 013 |
+| Outline | 3:2 landscape, die area 36,785 to 36,786 um2 | 234.90 x 156.60 um, 36,785.3 um2 | 013, sign-off goals |
+| Pins | release 1.1's | LEF abstract equal to release 1.1's | 013, sign-off rebuilt |
+| Port register spread | within 30 ps of the mean (flow target) | `core_clk` 43.8 ps at SS, within the sign-off's 45.45 ps but over the 30 ps of the specification (open) | 013, sign-off clocks |
+| SLVT share | at most 28% of cells | 2.74% (1,390 of 50,707) | 013, design-targets check |
+| Static IR drop | 2.4% at the workload's power (3% at 1.25 times full load) | VSS 2.03%, VDD 1.47% (2.53% and 1.84% scaled to 1.25 times full load) | 013, sign-off ir |
+| Standard-cell power at SS | full load at most 16.90 mW, idle at most 1.70 mW, partial load at most 6.00 mW, leakage at most 0.60 mW | 16.638, 0.997 and 6.013 mW (partial pending), leakage 0.561 to 0.565 mW | 013, power check |
+| Idle and partial-load power | at most 15% and 40% of full load | 6.0% and 36.1% | 013, power check |
+| Sign-off power on the workload | no higher than release 1.3's 64.29 mW | 63.78 mW | 013, sign-off goals |
+| SRAM enable | none at idle, line buffer at most 50% | none at idle (the SRAM clocks stop with the trunk, so the idle window sees 16 edges); line buffer 12.5%, grid store 14.1% at full load | 013, SRAM duty check |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | 013, sign-off mutants |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 013, sign-off coverage |
+| DRC, LVS | no marker beyond a stock block's | no judged DRC marker on 77 of the die's 384 windows (48,960 markers in 15 rules that stock blocks break too are not judged); LVS by tracing the GDS to the cells' pins, 7 of 7 items | 013 |
+| Spare cells | about 1 to 2% of placed cells, each kind within 25 um of every site | 928 (1.8%), none in use, farthest 22.6 um | 013, spare-cell report |
 
 Figures name the run that made them; records are in `runs/`, with the table
-of runs in `runs/index.rst`. Release 1.2's figures are in run 009, and
-release 1.1's in runs 007 and 008.
+of runs in `runs/index.rst`. Release 1.3's figures are in runs 011 and 012,
+release 1.2's in run 009, and release 1.1's in runs 007 and 008.
 
 ## What is open
 
-Nothing stands in `signoff/pending`. These weaknesses are known and listed
-where they arise:
+One row stands in `signoff/pending`, the project's own
+`project:power:partial_mw`: partial-load standard-cell power is 6.013 mW
+against 6.00 mW after two attempts (the first layout behind the trunk gate
+read 6.289 mW), and a third attempt, holding data still in the three
+invalid cycles of four at partial load, was not made. These weaknesses are
+known and listed where they arise:
+
+- The trunk gate's assertions run at RTL in the project's own
+  `make trunk-checks`, not in the sign-off's bench, which may not look
+  inside the design, nor in its mutant runs, which drop assertions. They
+  take the busy terms as given, so a trunk that closes mid-frame because a
+  term is defined wrongly passes them and every bench run (shown with
+  `~idle_q` dropped from `timing_busy`).
+- `make equiv-release` ends NOT-EQUIVALENT at an SRAM clock pin whose edge
+  the trunk gate removes while the SRAM is disabled; the rest of the
+  comparison with release 1.3's RTL is undecided. The sign-off's `equiv`
+  and `rtl` prove the netlist against release 1.4's RTL.
+- The testbench may hold 12 runs, so the clock-stop steps were folded into
+  `test=blanking`.
+- Setup at SS is +21.6 ps against release 1.3's +33.4 ps: the ECO stage
+  repairs to 20 ps and the Vt recovery then spends what is left above its
+  25 ps floor. The flow's timing reads func and bist within 0.1 ps of the sign-off, but
+  shift setup about 17 ps low (5.5 ns of slack), which was not traced.
+- Global routing of release 1.4 ends with 2 tracks of overflow on 2 gcell
+  edges, which detailed routing clears (0 router violations). Release
+  1.2's base had none.
+- The port registers' clock spread is 43.8 ps at SS, within the
+  sign-off's 45.45 ps but over the 30 ps that the specification's section
+  Clock tree asks, since the `s_axis` registers now run ahead of the
+  trunk gate and the `m_axis` registers behind it (design review, R6-4).
+- The Vt recovery takes 19 minutes. It refuses a failing group of 16 LVT
+  or 4 SLVT cells as a whole, and does not try LVT cells under 100 ps of
+  setup, so some cells that could swap one by one keep their threshold.
 
 - The grid-write hold of release 1.3 has two limits that the Kazoo-DBL
   interface states for software (design review R5-3 and R5-4): a frame
@@ -222,20 +315,14 @@ where they arise:
   fix that uses one connects its clock and scan pins in metal, and hold in
   shift must then be timed on the changed chain (R4-6). The spares are LVT,
   so a fix on a path that needs SLVT speed takes a base-layer change.
-- Setup at SS is +33.4 ps against release 1.1's +38.5 ps. The worst
-  path is an input path, `s_axis_tuser` to `u_stream_in.pos_y[12]`. Trial
-  layouts of the first spare mix with and without spares, both with the
-  same pins and timed outside the sign-off, gave mixed figures (the ECO
-  stage's own report read 34.0 ps without spares and 24.5 ps with them, the
-  functional-mode report 4.4 and 24.5 ps), so the loss is not traced to the
-  spares, and no flow change was made for it. The leakage recovery of the
-  ECO stage stops the stage when it costs even 0.015 ps of worst setup,
-  which ended one trial layout.
 - The SRAM views are typical only, so timing through the SRAMs, SRAM power
   and the IR drop are estimates.
-- Four mutants of the sign-off's draw survive, two over all modules and two
-  in control logic. Each is argued unobservable in the specification's
-  verification section, and equivalence could not prove any of them.
+- Five mutants of the sign-off's draw survive, three over all modules
+  and two in control logic. One is new: bit 1 of `trunk_drain` inverted,
+  which only moves the end of the trunk's drain, and so power, and which no
+  port shows. The other four are release 1.3's, each argued unobservable in
+  the specification's verification section; equivalence could not prove
+  any of them.
 - Steps 22 to 24 of `test=resets` pass on the 1.0 RTL at the ports, since a
   zero-delay simulation never shows a torn set; only the crossing
   assertions catch 1.0 there. Of the three releases of a held core reset in
@@ -252,9 +339,11 @@ where they arise:
   and a new layout run (Kazoo-DBL integration notes, section Floorplan).
 - Flat timing of the chip's two copies has not been run; the block keeps
   +9.5 ps of hold at FF for it.
-- The clock gates sit below a trunk that runs at idle, and 422 registers
-  have no gate (release 1.1, run 007). Idle is at 12.9% of full
-  load against 15%.
+- 236 registers stay on the clock that runs at idle: the stream input and
+  the line timing's input counters, the synchronizers, the core side of the
+  crossings and the trunk enable (register census, run 012 and the
+  specification's section Clock tree). With the ring domain they draw
+  0.32 mW of the 1.00 mW at idle.
 - The power check's leakage weighting takes a cell's inputs as independent,
   which read 1.0% below the states in the dump on a sample of 4,000 cells.
 - The unknown-output check does not see a register that takes a known value
@@ -269,27 +358,25 @@ The test command, which CI runs, is
 
 It runs the function checks of the sign-off command (lock, design, testbench,
 coverage and mutants), the reference model's tests, the check of the
-generated test cases, the base's flow through detailed placement with the
-spare cells, equivalence of the placed netlist with release 1.2's RTL, from
-which the base is built, the early sign-off of the constraints on the placed
-design, and the floorplan check. The testbench runs, and so the R3-5 case,
-run on release 1.3's RTL.
+generated test cases, the review benches of `tests/review`, every testbench
+run again with the trunk gate's assertions bound in (`make trunk-checks`),
+the flow through detailed placement with the spare cells, equivalence of the
+placed netlist with the RTL, the early sign-off of the constraints on the
+placed design, and the floorplan check.
 
 `make` rebuilds every result from the committed files in `build/` (normally a
-link to a cache folder): the synthesis of `rtl/` (release 1.3), the release
-1.2 base (its RTL rebuilt from `rtl/` by the reverse patch in `flow/base/`,
-synthesized, and laid out through its ECO stage), the metal change of
-release 1.3, its GDS, and the hand-off views. `make signoff` builds the
-views and signs off `signoff/kazoo_dbl_eco.toml`, followed by the project's
-own checks on the routed netlist (scan shift, unknown control outputs,
-power of three workloads, SRAM duty, design targets, the spare-cell report
-and the mask-change list), and `SIGNOFF_FLAGS=--record` or `--release` adds
-to the sign-off's command line. `make mask-changes` writes the
-layer-by-layer XOR of the base's and the change's GDS, and `make eco-image`
-the picture of the change. `make views` builds the
-hand-off views (Kazoo-DBL integration notes, section Views), `make pictures`
-the layout pictures with the spare groups, and
+link to a cache folder): the synthesis of `rtl/`, the layout through its ECO
+and Vt recovery stages, the GDS, and the hand-off views. `make signoff`
+builds the views and signs off `signoff/kazoo_dbl.toml`, followed by the
+project's own checks on the routed netlist (scan shift, unknown control
+outputs, power of three workloads against the targets, SRAM duty, design
+targets, the spare-cell report, the review benches and the trunk gate's
+assertions), and `SIGNOFF_FLAGS=--record` or `--release` adds to the
+sign-off's command line. `make views` builds the hand-off views (Kazoo-DBL
+integration notes, section Views), `make pictures` the layout pictures with
+the spare groups and the threshold-voltage map, and
 `make ir-map IR_RUN=FOLDER IR_NAME="run NNN"` the IR map of a sign-off run.
+`make equiv-release` compares release 1.4's RTL with release 1.3's, and
 `make mutant-proofs` tries equivalence proofs of the surviving mutants.
 
 ## Tools
@@ -298,7 +385,8 @@ The project needs the sign-off command `signoff`; only its SIGNOFF PASS is a
 sign-off. Synthesis, place and route, simulation and equivalence run on the
 installed tools named in `tools/README.rst`, which also gives their versions
 and which tool runs each step. Open tools do the rest: OpenROAD for the
-route picture and the hand-off parasitics, KLayout for the GDS merge and the
+route picture and for the extraction of the routed stages and the hand-off
+parasitics, as the sign-off extracts, KLayout for the GDS merge and the
 other pictures, Verilator inside the sign-off command, and Python 3 for the
 model and the project's own checks.
 
@@ -307,16 +395,17 @@ model and the project's own checks.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; only the wrappers instantiate kit cells and macros |
-| `tb/` | the self-checking testbench and the SRAM models |
+| `tb/` | the self-checking testbench, the SRAM models and the trunk gate's assertions |
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/cases/` | stimulus and expected output written by the generator |
 | `tests/faults/` | the faults that the sign-off plants for the project's own checks |
+| `tests/review/` | benches for design review rows that the port testbench cannot reach |
 | `tests/mutants/` | surviving mutants as patches, for the equivalence proofs |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |
-| `flow/` | one layout script a stage, the spare cells, the metal change, the pin plan, the base's reverse patch, the hand-off views, the settings and their make fragments |
+| `flow/` | one layout script a stage, the spare cells, the Vt recovery, the pin plan, the hand-off views, the settings and their make fragments |
 | `scripts/` | the project's own checks and pictures |
-| `signoff/` | the sign-off configuration of the metal change, the locked limits and the pending list |
-| `views/` | the committed LEF abstract and Liberty models of release 1.3 |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `views/` | the committed LEF abstract (release 1.1's) and Liberty models of release 1.4 |
 | `doc/` | specification, interface, integration notes and the plan review |
 | `runs/` | run records and the table of runs |
 | `tools/` | everything that names the installed tools |
