@@ -109,7 +109,8 @@ Bring-up:
 
 1. Assert both resets with both clocks running, then release them. Requests
    are sent to the core once each side has answered the other's probes,
-   which takes a few cycles of each clock.
+   within 12 ``ring_clk`` plus 12 ``core_clk`` periods after the later
+   release.
 2. Run the memory test if wanted (section Test).
 3. Load the grid, one ``GRID_WRITE`` a word. A write answered ``BUSY`` is sent
    again. A frame of W x H reads ((H-1) >> SY) + 2 node rows and ((W-1) >>
@@ -120,11 +121,13 @@ Bring-up:
 
 A new configuration can be committed at any time. It applies from the next
 start of frame. A frame that changes W or H waits at the input until the
-previous frame's last output has been issued, which is about 2W cycles after
-the previous frame's last pixel, or longer under backpressure.
+previous frame's last output has been issued, at most 2W + 8 cycles after
+the previous frame's last pixel with ``m_axis_tready`` high, or longer under
+backpressure.
 
-After a core reset the stream input is ready again within 7 ``ring_clk``
-periods plus 4 ``core_clk`` periods (38.6 ns) of ``core_rst_n`` rising,
+After a core reset the stream input is ready again at most 7 ``ring_clk``
+periods plus 7 ``core_clk`` periods after ``core_rst_n`` rises (41.4 ns at 5 ns
+and 909 ps),
 provided that the ring domain holds a committed set and that neither domain
 was reset in about the 15 ``ring_clk`` cycles before this reset.
 
@@ -156,8 +159,8 @@ Chroma delay
 
 Chroma bypasses the block and must be delayed by two input line periods plus
 16 ``core_clk`` cycles. Luma output (y, x) is never later than that when
-``m_axis_tready`` is high and input pixels within a line are at most 4 cycles
-apart. It can be earlier, and the join downstream must absorb the lead.
+``m_axis_tready`` is high, input pixels within a line are at most 4 cycles
+apart and every line has the same pixel timing. It can be earlier, and the join downstream must absorb the lead.
 
 .. list-table::
    :header-rows: 1

@@ -157,8 +157,9 @@ Input
   * while a ``TUSER`` pixel is parked inside the block (below)
   * while fill pixels complete a short line or a short frame (section Frame
     errors)
-  * while a start of frame waits for a size change to drain or for BIST
-    (section Requests that meet)
+  * between frames, while a size change drains or a memory test is
+    requested or runs, whether or not a pixel is offered (section Requests
+    that meet)
   * while the input's next line-buffer write would overwrite a row that a
     pending output still needs, which happens only after ``m_axis_tready``
     has held the output.
@@ -192,9 +193,9 @@ Latency
   Output (y, x) with x < W-2 and y < H-2 is handed over at most 8 cycles
   after the handshake of input (y+2, x+2), at full rate and at any lower
   rate, with ``m_axis_tready`` high. For input with a constant
-  line period of L cycles and at most 4 cycles between the pixels of a line,
-  and with ``m_axis_tready`` high, output (y, x) is handed over at most 2L +
-  16 cycles after input (y, x). This holds for every pixel, the last two
+  line period of L cycles, at most 4 cycles between the pixels of a line and
+  the same pixel timing in every line, and with ``m_axis_tready`` high,
+  output (y, x) is handed over at most 2L + 16 cycles after input (y, x). This holds for every pixel, the last two
   columns and the last two rows included. For pixels more than 4 cycles
   apart the bound becomes 2L + 2k + 8, with k the cycles between pixels.
 
@@ -226,7 +227,8 @@ breaks the frame structure is handled as below, and its error is set in
      - No ``TLAST`` on pixel W-1
      - Raised at pixel W-1, also when the next pixel carries ``TUSER``. The
        line ends at pixel W-1. The following pixels are accepted and dropped
-       up to and including the next ``TLAST``. A ``TUSER`` pixel among them
+       up to and including the next ``TLAST``, and raise no
+       ``ERR_MISSING_SOF``. A ``TUSER`` pixel among them
        starts a frame as in the row below
      - 9
    * - ``ERR_EARLY_SOF``
@@ -329,6 +331,8 @@ Timing of a frame at its target:
 * A frame with an unknown command is forwarded unchanged apart from HOP. A
   frame that ends before its RESP byte has no effect. Bytes after RESP are
   forwarded unchanged.
+* A ``REG_READ`` cut before its RESP byte still has the data bytes that passed
+  the target replaced.
 
 Registers
 ---------
@@ -425,7 +429,10 @@ Software writes every register from 0x04 to 0x17 before the first
      - RO
      - A committed set is on its way to the core, or waits for the core to
        leave reset and answer the probe. Also 1 after a reset of either
-       domain until the core has answered the probes (section Resets)
+       domain until the core has answered the probes (section Resets). While
+       both clocks run and no reset or probe is under way, it falls within
+       12 ``ring_clk`` plus 12 ``core_clk`` periods after the RESP byte of the
+       ``COMMIT``
    * - 1
      - ``GRID_PENDING``
      - RO
@@ -435,7 +442,10 @@ Software writes every register from 0x04 to 0x17 before the first
        this bit stays 1 until then (section Memory test). Also 1 after a
        reset of either domain until the core has answered the probes. A
        ring reset clears it while such a word can still be held in the
-       core (section Resets)
+       core (section Resets). While both clocks run, no reset or probe is
+       under way and no memory test is requested or running, it falls
+       within 12 ``ring_clk`` plus 12 ``core_clk`` periods after the RESP
+       byte of the ``GRID_WRITE``
    * - 2
      - ``BIST_PENDING``
      - RO
@@ -474,16 +484,16 @@ Software writes every register from 0x04 to 0x17 before the first
    * - 12
      - ``LOST``
      - W1C
-     - Sticky. A transfer between the two domains was abandoned because one
-       of them was reset, also when the transfer is sent again afterwards
-       (section Resets)
+     - Sticky. A request from the ring side was abandoned because the core
+       was reset, also when it is sent again afterwards, or a status update
+       was dropped by a ring reset (section Resets)
 
 After a ring reset ``STATUS`` reads 0x0003 until the core has answered the
 probes, and 0 after that. An event and a write of 1 to
 the same sticky bit in one cycle leave the bit set. Frame errors and BIST
-results reach ``STATUS`` a few ``ring_clk`` cycles after the core sees them
-while both domains run. After a reset of either domain they wait for the
-probes of section Resets.
+results reach ``STATUS`` within 12 ``ring_clk`` plus 12 ``core_clk`` periods
+after the core sees them while both domains run. After a reset of either
+domain they wait for the probes of section Resets.
 
 Configuration
 -------------
@@ -690,8 +700,8 @@ again. The core may take it then and copy the committed set or the staged
 grid word, so neither may change until the core has answered the probes.
 Until then ``COMMIT_PENDING`` and ``GRID_PENDING`` read 1, and a ``COMMIT`` or
 ``GRID_WRITE`` is answered ``BUSY`` with no effect. With both clocks running
-this lasts a few ``ring_clk`` cycles after a ring reset and ends with the
-probe answer that sends the committed set again after a core reset. With
+this lasts at most 12 ``ring_clk`` plus 12 ``core_clk`` periods after the last
+domain to be reset leaves reset. With
 ``core_clk`` stopped, or the core held in reset, it lasts until the core runs
 out of reset. ``BIST_PENDING`` likewise stays 1 until then if a test was
 requested, and status updates wait until the ring domain has left its
@@ -703,11 +713,13 @@ First access after a reset:
   ``s_axis_tready`` until the configuration has arrived. When the ring domain
   holds a committed set (``CONFIGURED`` is 1), both clocks run and neither
   domain was reset in about the 15 ``ring_clk`` cycles before this reset,
-  ``s_axis_tready`` rises at most 7 ``ring_clk`` periods plus 4 ``core_clk``
-  periods after ``core_rst_n`` rises, which is 38.6 ns at 5 ns and 909 ps.
+  ``s_axis_tready`` rises at most 7 ``ring_clk`` periods plus 7 ``core_clk``
+  periods after ``core_rst_n`` rises (41.4 ns at 5 ns and 909 ps).
   The pixel is then transferred, and dropped unless it carries ``TUSER``.
-  ``test=resets`` asserts this bound. Run 010 measured 34.0 to 37.8 ns over
-  the 8 resets that the run had then.
+  While three ``core_clk`` periods fit in one ``ring_clk`` period, as at the
+  nominal clocks, 4 ``core_clk`` periods are enough in place of 7 (38.6 ns),
+  and ``test=resets`` asserts that tighter bound. Run 010 measured 34.0 to
+  37.8 ns over the 8 resets that the run had then.
 * Ring. A frame may start in the first cycle after the reset, with its byte
   0 sampled at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises,
   provided that ``ring_in_valid`` was low in the cycle before. The rest of a
@@ -756,9 +768,12 @@ Requests that cross a reset of the other domain:
        its result. ``BIST_PENDING`` is cleared. A ``GRID_WRITE`` made after
        the reset is held until the test has ended, also when the test still
        waits for a frame. A ``BIST_START`` made while the test still runs is
-       held and runs again after it
+       held and runs again after it. A ``BIST_START`` that reaches the core
+       while the test taken before the reset still waits for the frame in
+       flight joins that test, and one result is reported
    * - Status (core to ring)
-     - Errors of the dropped frame that were not yet sent are lost
+     - An update in flight and the errors not yet sent are lost, without
+       ``LOST``
      - An update in flight is dropped, and ``LOST`` is set by the next
        update
 

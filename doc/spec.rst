@@ -274,8 +274,9 @@ P0 and register the coring decision and the blend weight by e4, so they need
 no early start.
 
 Let L be the input line period in cycles and k the number of cycles between
-pixels within a line. Input (y+2, x+2) arrives 2L + 2k cycles after input
-(y, x), so the latency is 2L + 2k + 8 with ``m_axis_tready`` high.
+pixels within a line, the same in every line. Input (y+2, x+2) arrives 2L +
+2k cycles after input (y, x), so the latency is 2L + 2k + 8 with
+``m_axis_tready`` high.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +330,9 @@ the FIFO can never overflow when ``m_axis_tready`` falls.
 
 Throughput is one pixel per cycle, with no bubble at line or frame
 boundaries, for frames of a fixed size. A frame that changes the size waits
-at the input until the previous frame's last output has been issued. The
+at the input until the previous frame's last output has been issued, at most
+2W + 8 cycles after the previous frame's last pixel with ``m_axis_tready``
+high, or longer under backpressure. The
 workload run prints ``FIGURE pixels_per_kcycle N``, the input pixels accepted
 per 1,000 cycles while the source offers data and the sink is ready. The
 limit is 1,000.
