@@ -85,6 +85,7 @@ module kazoo_dbl (
   logic         in_frame_start;
   logic         in_accept;
   logic         in_accept_first;
+  logic         sof_pending;
   logic [12:0]  in_frame_width;
   logic [12:0]  in_frame_height;
   logic         err_short_line;
@@ -263,6 +264,7 @@ module kazoo_dbl (
     .in_accept       (in_accept),
     .in_accept_first (in_accept_first),
     .in_wake         (in_wake),
+    .sof_pending     (sof_pending),
     .err_short_line  (err_short_line),
     .err_long_line   (err_long_line),
     .err_early_sof   (err_early_sof),
@@ -559,6 +561,7 @@ module kazoo_dbl (
     .cfg_height             (cfg_height),
     .cfg_valid              (cfg_valid),
     .in_frame_start         (in_frame_start),
+    .commit_hold            (sof_pending),
     .pend_width             (pend_width),
     .pend_height            (pend_height),
     .pend_sx                (pend_sx),

@@ -43,6 +43,7 @@ module kdb_cdc (
   output logic         cfg_valid,
 
   input  logic         in_frame_start,
+  input  logic         commit_hold,           // a TUSER pixel is transferred or parked
   output logic [12:0]  pend_width,
   output logic [12:0]  pend_height,
   output logic [3:0]   pend_sx,
@@ -405,7 +406,12 @@ module kdb_cdc (
   end
 
   // CORE: CONFIGURATION RECEIVER
-  assign commit_take = commit_req_core & commit_armed;
+  // A frame copies the staged set into the pending bank at in_frame_start,
+  // a cycle after its TUSER pixel enters, and a parked pixel enters long
+  // after its transfer. The take is held from the transfer until the pixel
+  // has entered, so that the frame copies the set in force at its transfer.
+  // No take is made at an edge in reset.
+  assign commit_take = commit_req_core & commit_armed & ~commit_hold & core_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -483,7 +489,7 @@ module kdb_cdc (
   // The word is copied at the take, so a ring reset after it cannot tear the
   // write. The acknowledge answers only the request that was taken: once the
   // request has been seen low, the write finishes without one.
-  assign grid_take = grid_req_core & grid_armed & ~grid_wr_req;
+  assign grid_take = grid_req_core & grid_armed & ~grid_wr_req & core_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -728,11 +734,57 @@ module kdb_cdc (
   a_status_four_phase: assert property (@(posedge core_clk) disable iff (!core_checks)
     $rose(status_req) |-> !status_ack_core);
 
+  // A probe is raised only once its acknowledge has been seen low. A side's
+  // own reset can drop a raised probe that the other side still answers.
+  // That answer may rise in the edge that raises the next probe, and is
+  // counted as that probe's answer, so the real answer to it comes a phase
+  // late and may rise with the probe after it. An acknowledge may therefore
+  // rise with a probe only while an earlier probe is still owed an answer.
+  // Nothing is owed once the probe, its answer and both synchronizers are low.
+  int   core_probe_owed;
+  int   ring_probe_owed;
+  bit   core_probe_seen;
+  bit   ring_probe_seen;
+  bit   core_probe_ack_seen;
+  bit   ring_probe_ack_seen;
+  logic core_probe_quiet;
+  logic ring_probe_quiet;
+
+  initial begin
+    core_probe_owed = 0;
+    ring_probe_owed = 0;
+    core_probe_seen = 1'b0;
+    ring_probe_seen = 1'b0;
+    core_probe_ack_seen = 1'b0;
+    ring_probe_ack_seen = 1'b0;
+  end
+
+  assign core_probe_quiet = !core_probe && !u_ring_to_core_sync.stage1[5] && !core_probe_core && !core_probe_ack
+    && !u_core_to_ring_sync.stage1[5] && !core_probe_ack_ring;
+  assign ring_probe_quiet = !ring_probe && !u_core_to_ring_sync.stage1[4] && !ring_probe_ring && !ring_probe_ack
+    && !u_ring_to_core_sync.stage1[4] && !ring_probe_ack_core;
+
+  always @(posedge ring_clk) begin
+    int owed;
+    owed = core_probe_owed + (core_probe && !core_probe_seen) - (core_probe_ack_ring && !core_probe_ack_seen);
+    core_probe_owed <= (core_probe_quiet || owed < 0) ? 0 : owed;
+    core_probe_seen <= core_probe;
+    core_probe_ack_seen <= core_probe_ack_ring;
+  end
+
+  always @(posedge core_clk) begin
+    int owed;
+    owed = ring_probe_owed + (ring_probe && !ring_probe_seen) - (ring_probe_ack_core && !ring_probe_ack_seen);
+    ring_probe_owed <= (ring_probe_quiet || owed < 0) ? 0 : owed;
+    ring_probe_seen <= ring_probe;
+    ring_probe_ack_seen <= ring_probe_ack_core;
+  end
+
   a_core_probe_four_phase: assert property (@(posedge ring_clk) disable iff (!ring_checks)
-    $rose(core_probe) |-> !core_probe_ack_ring);
+    $rose(core_probe) |-> !$past(core_probe_ack_ring) && (!core_probe_ack_ring || core_probe_owed > 0));
 
   a_ring_probe_four_phase: assert property (@(posedge core_clk) disable iff (!core_checks)
-    $rose(ring_probe) |-> !ring_probe_ack_core);
+    $rose(ring_probe) |-> !$past(ring_probe_ack_core) && (!ring_probe_ack_core || ring_probe_owed > 0));
 
   // STRANDED REQUESTS
   // A request that a receiver sees high out of reset, neither taken nor seen

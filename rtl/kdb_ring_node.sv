@@ -70,7 +70,10 @@ module kdb_ring_node (
     previous_valid <= ring_in_valid;
   end
 
-  assign frame_byte = ring_in_valid & (in_frame | ~previous_valid);
+  // The registered reset masks every byte, from the first edge at which it
+  // is low. in_frame and position clear only at that edge, so without it the
+  // byte there would still write a register or the staged grid word.
+  assign frame_byte = ring_in_valid & rst_n & (in_frame | ~previous_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

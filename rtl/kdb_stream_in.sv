@@ -29,6 +29,7 @@ module kdb_stream_in (
   output logic        in_accept,       // comb: a pixel enters the input register at the next edge
   output logic        in_accept_first, // comb: and it is the first of a frame
   output logic        in_wake,         // comb: a handshake or a pixel entering
+  output logic        sof_pending,     // comb: a TUSER pixel is transferred now or parked
 
   output logic        err_short_line,
   output logic        err_long_line,
@@ -263,5 +264,6 @@ module kdb_stream_in (
   assign in_accept = enter;
   assign in_accept_first = enter_first;
   assign in_wake = handshake | take_parked | take_fill;
+  assign sof_pending = (handshake & s_axis_tuser) | parked;
 
 endmodule
