@@ -429,10 +429,11 @@ Software writes every register from 0x04 to 0x17 before the first
      - RO
      - A committed set is on its way to the core, or waits for the core to
        leave reset and answer the probe. Also 1 after a reset of either
-       domain until the core has answered the probes (section Resets). While
-       both clocks run and no reset or probe is under way, it falls within
-       12 ``ring_clk`` plus 12 ``core_clk`` periods after the RESP byte of the
-       ``COMMIT``
+       domain until the core has answered the probes (section Resets), and
+       while a ``TUSER`` pixel is parked (section Configuration). While both
+       clocks run, no reset or probe is under way and no ``TUSER`` pixel is
+       parked, it falls within 12 ``ring_clk`` plus 12 ``core_clk`` periods
+       after the RESP byte of the ``COMMIT``
    * - 1
      - ``GRID_PENDING``
      - RO
@@ -508,6 +509,15 @@ A setting passes through four copies before it is used:
 4. When a frame's ``TUSER`` pixel is taken, the staged set is copied whole
    into the pending bank. Each part of the pipeline then loads its own copy
    from the pending bank as the frame reaches it.
+
+A ``TUSER`` pixel is taken at its transfer, also when it is then parked
+(section Pixel streams). The core takes no ``COMMIT`` from that transfer
+until the pixel has started its frame, so a parked frame copies the set in
+force at its transfer, and ``COMMIT_PENDING`` stays 1 meanwhile. With
+``m_axis_tready`` high this lasts at most the fill of the frame in flight
+(W x H - 1 ``core_clk`` cycles), a size-change drain (2W + 8 cycles) and
+about 2,570 cycles for each memory test that runs first, and then the usual
+crossing. Each cycle in which ``m_axis_tready`` holds the output adds one.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +630,8 @@ take until the frame in flight has ended, and then runs for about 2,570
   ``GRID_PENDING`` reads 0 after the last word, whether or not software knows
   of the test. ``BIST_DONE`` need not be awaited.
 
-``COMMIT`` and ``BIST_START`` are not held.
+``BIST_START`` is not held, and ``COMMIT`` is held only while a ``TUSER``
+pixel is parked (section Configuration).
 
 With ``core_clk`` stopped, a ``BIST_START`` and a later ``GRID_WRITE`` can
 both be on their way when the clock starts, and the core then takes them in
@@ -845,6 +856,9 @@ Requests that meet
    * - ``COMMIT`` taken by the core in the cycle of a start of frame
      - The frame keeps the previous set, and the new set applies from the
        next frame
+   * - ``COMMIT`` while a ``TUSER`` pixel is parked
+     - Taken after the pixel has started its frame, so the parked frame keeps
+       the previous set. ``COMMIT_PENDING`` stays 1 until then
    * - Size change between frames
      - The new frame's ``TUSER`` pixel waits, with ``s_axis_tready`` low,
        until the previous frame's last output has been issued. The pixel may

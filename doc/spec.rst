@@ -169,8 +169,12 @@ Control
   Verification). The configuration passes from the working
   registers to a committed copy (ring), a staged set (core) and a pending
   bank loaded at the input's start of frame, from which each pipeline stage
-  loads its own copy as the frame reaches it. Kazoo-DBL interface, section
-  Configuration, gives the rules.
+  loads its own copy as the frame reaches it. The core takes no ``COMMIT``
+  from the transfer of a ``TUSER`` pixel until that pixel has entered, so a
+  parked frame keeps the set in force at its transfer. The ring node acts on
+  no byte, and the core takes no request, at an edge at which its domain's
+  registered reset is low. Kazoo-DBL interface, section Configuration, gives
+  the rules.
 
 Clocks, resets and modes
 ------------------------
