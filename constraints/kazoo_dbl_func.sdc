@@ -1,7 +1,10 @@
 # MODE
 # The shift and bist files set sdc_mode before they source this file. The
-# value "all" leaves test_mode, scan_en and bist_select free at the functional
-# clocks, so that synthesis and layout repair cover every mode's paths.
+# value "all" leaves test_mode and scan_en free at the functional clocks, so
+# that synthesis and layout repair cover every mode's paths. bist is the same
+# as func. The memory test is started and ended by the design at core_clk, so
+# its select register u_mbist.bist_select is left free in every mode, and in
+# func both legs of the SRAM port muxes are timed at the core period.
 if {![info exists sdc_mode]} {
   set sdc_mode func
 }
@@ -80,21 +83,6 @@ if {$sdc_mode ne "all"} {
   set_case_analysis $test_mode_value [get_ports test_mode]
   # scan_en also holds every clock gate open in shift.
   set_case_analysis $scan_en_value [get_ports scan_en]
-}
-
-# The memory test owns the SRAM ports while the register bist_select is set.
-# Its cell holds the true value (synthesis keeps register polarity), so an
-# inverting output pin takes the opposite value.
-if {$sdc_mode in {func bist}} {
-  set bist_select_value [expr {$sdc_mode eq "bist" ? 1 : 0}]
-  set bist_select_cells [get_cells -quiet {u_mbist.bist_select*}]
-  if {[llength $bist_select_cells] != 1} {
-    error "expected one register u_mbist.bist_select, found [llength $bist_select_cells]"
-  }
-  set bist_select_pin [get_pins -of_objects $bist_select_cells -filter "direction == output"]
-  set bist_select_inverted [string match *QN [get_full_name $bist_select_pin]]
-  # Holds the memory test mux on the functional ports in func and on the test's ports in bist.
-  set_case_analysis [expr {$bist_select_value ^ $bist_select_inverted}] $bist_select_pin
 }
 
 # PORT BUDGETS

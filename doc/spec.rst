@@ -205,13 +205,13 @@ tester's 10 ns scan clock.
      - Case analysis
    * - ``func``
      - ``core_clk`` 0.909 ns, ``ring_clk`` 5.0 ns
-     - ``test_mode`` 0, ``scan_en`` 0, ``u_mbist`` ``bist_select`` 0
+     - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
      - both 10.0 ns
      - ``test_mode`` 1, ``scan_en`` 1
    * - ``bist``
      - as ``func``
-     - ``test_mode`` 0, ``scan_en`` 0, ``bist_select`` 1
+     - as ``func``
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty
 is 27 ps for setup and 8 ps for hold in every mode. Derates are 5% early and
@@ -230,8 +230,12 @@ Timing exceptions, each with its reason in the constraints:
   the same bound. Their release is retimed by two flops, and the third flop
   that drives the domain is an ordinary timed path.
 * ``test_mode`` and ``scan_en`` are held by case analysis in ``func`` and
-  ``bist``, and ``bist_select`` selects the SRAM port muxes for each mode.
-  No multicycle path is used.
+  ``bist``. No multicycle path is used.
+* ``u_mbist`` ``bist_select`` has no case analysis in any mode. The design
+  sets it at the start of a test and clears it at the end, both on
+  ``core_clk``, and a grid write held behind the test reaches the macro one
+  core cycle after it falls. Both legs of the SRAM port muxes are therefore
+  timed at the core period, and ``bist`` times the same paths as ``func``.
 
 Each domain has one reset port, caught by ``kdb_reset_sync``. Its first two
 flops clear asynchronously, so a low pulse of any length is caught, and its

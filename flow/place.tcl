@@ -5,8 +5,8 @@ read_db $design_dir/2_4_spares.odb
 foreach lib $slow_libs {
   read_liberty $lib
 }
-# Every mode's paths are placed at once: test_mode, scan_en and bist_select
-# stay free at the functional clocks.
+# Every mode's paths are placed at once, with test_mode and scan_en free at
+# the functional clocks.
 set sdc_mode all
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
