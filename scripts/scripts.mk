@@ -47,20 +47,24 @@ scan-shift-sim: $(CHECK_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shif
 	$(call report,python3 scripts/scan_shift_sim.py check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/sim.log,$(SCAN_DIR)/result.txt)
 
 # UNKNOWN CONTROL OUTPUTS
-# Four-state runs of the RTL under the bench, which applies both resets at
-# time zero and then carries frames, ring traffic and mid-run resets.
-XPROP_DIR   = $(SCRIPTS_OUT)/xprop
-XPROP_CASES = workload ring resets
-XPROP_LOGS  = $(foreach case,$(XPROP_CASES),$(XPROP_DIR)/$(case).log)
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Four-state runs of the checked netlist under the bench, which asserts both
+# resets before the first clock edge and then carries frames, ring traffic,
+# a scan shift and mid-run resets. The simulator is given no start value and
+# the kit's cell and SRAM models set none, so every register, latch and SRAM
+# word starts unknown. XPROP_NETLIST may name another netlist.
+XPROP_DIR     = $(SCRIPTS_OUT)/xprop
+XPROP_CASES   = workload ring resets
+XPROP_LOGS    = $(foreach case,$(XPROP_CASES),$(XPROP_DIR)/$(case).log)
+XPROP_NETLIST ?= $(CHECK_NETLIST)
+BENCH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # Every run starts afresh, so that a log left by a crash is never read again.
-$(XPROP_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS) scripts/xprop_monitor.sv FORCE
+$(XPROP_DIR)/%.log: $(XPROP_NETLIST) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS) scripts/xprop_monitor.sv FORCE
 	@mkdir -p $(@D)
-	$(call sim_run,$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) scripts/xprop_monitor.sv,$(CELL_MODELS),kazoo_dbl_tb xprop_monitor,+test=$*,$@,300)
+	$(call sim_run,$(XPROP_NETLIST) $(BENCH_FILES) $(SRAM_MODELS) scripts/xprop_monitor.sv,$(CELL_MODELS),kazoo_dbl_tb xprop_monitor,+test=$*,$@,300)
 
-xprop-sim: $(XPROP_LOGS)
-	$(call report,python3 scripts/xprop_sim.py $(XPROP_LOGS),$(XPROP_DIR)/result.txt)
+xprop-sim: $(XPROP_LOGS) signoff/pending
+	$(call report,python3 scripts/xprop_sim.py $(XPROP_LOGS) --pending signoff/pending,$(XPROP_DIR)/result.txt)
 
 # REVIEW BENCHES
 # Design review rows whose failing case the port bench cannot reach (it may

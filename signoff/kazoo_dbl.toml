@@ -269,11 +269,8 @@ command = "make scan-shift-sim"
 says = "FAIL chain 3"
 needs = ["build/kazoo_dbl/*.odb", "build/kazoo_dbl/*.v"]
 
-# An unreset register that loads a known value on its first clock edge is
-# not seen, because that edge comes before the reset synchronizer's last
-# stage is known and an unknown 'if (!rst_n)' takes the else branch. The
-# ring node's output valid register, tried that way, was caught only by the
-# testbench's resets run.
+# The check runs on the routed netlist, so the copy synthesizes and lays out
+# the patched RTL again before its four-state runs.
 [[fault]]
 name = "output_valid_unreset"
 patch = "tests/faults/unreset_head_valid.patch"

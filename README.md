@@ -368,11 +368,21 @@ placed design, and the floorplan check.
 link to a cache folder): the synthesis of `rtl/`, the layout through its ECO
 and Vt recovery stages, the GDS, and the hand-off views. `make signoff`
 builds the views and signs off `signoff/kazoo_dbl.toml`, followed by the
-project's own checks on the routed netlist (scan shift, unknown control
-outputs, power of three workloads against the targets, SRAM duty, design
-targets, the spare-cell report, the review benches and the trunk gate's
-assertions), and `SIGNOFF_FLAGS=--record` or `--release` adds to the
-sign-off's command line. `make views` builds the hand-off views (Kazoo-DBL
+project's own checks. On the routed netlist and DEF these are the scan
+shift, unknown control outputs, power of three workloads against the
+targets, SRAM duty, design targets and the spare-cell report; on the RTL,
+the review benches and the trunk gate's assertions. `SIGNOFF_FLAGS=--record`
+or `--release` adds to the sign-off's command line.
+
+The unknown-control-output check (`make xprop-sim`) simulates the routed
+netlist in four states under the testbench's workload, ring and resets
+runs, with the cell models of the scan shift check. No register, latch or
+SRAM word is given a start value. `s_axis_tready`, `m_axis_tvalid`,
+`m_axis_tuser`, `m_axis_tlast`, `ring_out_valid` and `scan_out` are judged
+at every falling clock edge, from the third rising edge of their clock after
+its reset port first falls to the end of the run, except from the bench's
+scan shift to the resets after it, when the tester owns the outputs.
+`scan_out` fails it and stands in `signoff/pending` (section What is open). `make views` builds the hand-off views (Kazoo-DBL
 integration notes, section Views), `make pictures` the layout pictures with
 the spare groups and the threshold-voltage map, and
 `make ir-map IR_RUN=FOLDER IR_NAME="run NNN"` the IR map of a sign-off run.
