@@ -85,7 +85,7 @@ review-sims: $(REVIEW_LOGS)
 	  if grep -q '^REVIEW PASS' $$log && ! grep -q 'REVIEW FAIL' $$log && grep -q '^simulator exit 0$$' $$log; then \
 	    echo "PASS $$(basename $$log .log): $$(grep -m1 '^REVIEW PASS' $$log | cut -c13-)"; \
 	  else \
-	    echo "FAIL $$(basename $$log .log): $$(grep -m1 'REVIEW FAIL\|rror' $$log || tail -1 $$log)"; status=1; \
+	    echo "FAIL $$(basename $$log .log): $$(grep -m1 -i 'REVIEW FAIL\|error' $$log || tail -1 $$log)"; status=1; \
 	  fi; \
 	done; exit $$status
 
