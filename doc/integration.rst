@@ -37,11 +37,12 @@ across a ring reset (Kazoo-DBL interface, section Resets). In scan shift both po
 
 Boundary timing is counted from the mean clock arrival at the block's port
 registers. That arrival is the reference to balance against at the top. The
-clock insertion delays of release 1.4 (run 013) are below: the reference
-from the sign-off's timing, and the earliest and latest register or macro
-from the comparison of the timing models with the block (``compare.txt`` in
-the views folder). Release 1.4 builds a new tree, with a clock gate at the
-root of ``core_clk``, so the chip must balance its clocks to these arrivals.
+clock insertion delays of release 1.5 (run 014) are below: the reference
+from the hand-off SDC, and the earliest and latest register or macro from
+the comparison of the timing models with the block (``compare.txt`` in the
+views folder). Releases 1.4 and 1.5 build a new tree, with a clock gate at
+the root of ``core_clk``, so the chip must balance its clocks to these
+arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -53,25 +54,25 @@ root of ``core_clk``, so the chip must balance its clocks to these arrivals.
      - Earliest to latest register
    * - ``core_clk``
      - SS
-     - 264.9 ps
-     - 246.3 to 342.7 ps
+     - 295.2 ps
+     - 267.5 to 341.6 ps
    * - ``core_clk``
      - FF
-     - 154.9 ps
-     - 141.4 to 194.2 ps
+     - 173.0 ps
+     - 156.6 to 198.0 ps
    * - ``ring_clk``
      - SS
-     - 186.1 ps
-     - 175.9 to 222.6 ps
+     - 224.5 ps
+     - 215.8 to 264.4 ps
    * - ``ring_clk``
      - FF
-     - 110.7 ps
-     - 104.4 to 131.8 ps
+     - 142.0 ps
+     - 132.5 to 159.7 ps
 
-Release 1.3's reference arrivals were 224.5 ps (``core_clk``) and 126.9 ps
-(``ring_clk``) at SS (run 009).
+Release 1.4's reference arrivals were 264.9 ps (``core_clk``) and 186.1 ps
+(``ring_clk``) at SS (run 013).
 
-The block's hold slack at FF is +9.1 ps in every mode (run 013). Flat
+The block's hold slack at FF is +9.4 ps in every mode (run 014). Flat
 timing of two copies has read hold 4 to 6 ps worse inside a block than the
 block alone, so the chip should keep its own clock skew between the two
 copies' ports within that margin.
@@ -321,6 +322,26 @@ Views
 ``build/kazoo_dbl/views``, and reads each one back. The LEF abstract and the
 two Liberty models are also kept in the repository under ``views/``, and the
 sign-off holds them equal to the ones just built.
+
+Release 1.5 is a new base layout, all layers, of release 1.4 with three
+RTL fixes and one constraint fix. For the chip this means:
+
+* Masks. Every layer is new, front end included. The GDS replaces release
+  1.4's.
+* Pins. Nothing changes: the sign-off holds the LEF abstract equal to
+  release 1.1's.
+* Views. The Liberty models, the netlists, the SPEF and the GDS are new,
+  and the clock insertion delays of section Clocks moved with the new tree.
+  The hand-off SDC no longer holds ``u_mbist`` ``bist_select`` by case
+  analysis, so the chip's flat timing times the SRAM port muxes on both
+  legs at the core period.
+* Function and software. A ``TUSER`` pixel that is parked keeps the set in
+  force at its transfer, and ``COMMIT_PENDING`` stays 1 until it has started
+  its frame. A ring frame whose RESP byte is sampled at the first
+  ``ring_clk`` edge in reset has no effect (Kazoo-DBL interface, sections
+  Configuration and Resets).
+* Power. Standard-cell power at SS on the workload is 16.599 mW at full
+  load, 0.975 mW at idle and 5.992 mW at partial load (run 014).
 
 Release 1.4 is a new base layout, all layers, of release 1.3's function,
 which recovers power. For the chip this means:
