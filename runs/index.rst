@@ -157,3 +157,13 @@ One row a run that decided something. Timing is setup at SS and hold at FF in
      - 0
      - 7,682
      - 013_release.rst
+   * - 014
+     - 5e30637
+     - Release 1.5: COMMIT hold at a parked pixel, reset-edge masking, probe assertions, bist_select free; make signoff --record and views in a clean checkout, signoff --release (SIGNOFF PASS both)
+     - +21.5 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - 7,829
+     - 014_release.rst

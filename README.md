@@ -9,31 +9,40 @@ takes 12-bit luma on AXI4-Stream at one pixel per cycle and is one flat hard
 macro, `kazoo_dbl`, in ASAP7 at 1.1 GHz, with about 50,000 placed cells and
 14 SRAM macros. The chip carries two copies.
 
-![Layout of release 1.4](runs/013_route.png)
+![Layout of release 1.5](runs/014_route.png)
 
-The picture above is release 1.4's routed layout from run 013, and
-`runs/013_vt_map.png` colours its cells by threshold voltage. The static IR
-map at 1.25 times full load is `runs/013_ir_map.png`. Release 1.2's spare
-groups, which release 1.4 places again on the same grid, are marked in
-`runs/009_spares.png`.
+The picture above is release 1.5's routed layout from run 014;
+`runs/014_vt_map.png` colours its cells by threshold voltage and
+`runs/014_ir_map.png` is its static IR map.
 
-**Status: release 1.4 is not signed off yet.** Its release run (run 013)
-read the same layout, byte for byte, in two sign-offs: `make signoff
-SIGNOFF_FLAGS=--record` and `make views` in a clean checkout with an empty
-build folder at commit e2b5500, and `signoff run signoff/kazoo_dbl.toml
---release` at commit 8dd02c7, which adds only the recorded figures and two
-documents. Every check passed but `faults`, in which two of the eight
-planted faults were no longer seen: the trunk gate hides the held-open bank
-gate at idle, and the Vt recovery had left too few LVT cells for the SLVT
-fault to swap. Both faults are planted anew (commits 56025ed and
-3be6de2): `signoff run --only faults` on the same layout caught the
-clock-gate fault, and the SLVT fault, whose netlist pass then missed its
-RVT cells, fails the design-targets check when planted by hand. The faults
-check was not run again after that fix, and the whole release sign-off has
-to run again on the current commit. Partial-load standard-cell power, 6.013 mW against its target of
-6.00 mW, stands in `signoff/pending` after two attempts, and the power
-check prints it as PENDING. Release 1.3 (run 011, tag `v1.3`) is the last
-signed-off release. The runs are recorded in `runs/`.
+**Status: release 1.5 is signed off at commit 5e30637 (run 014, tag
+`v1.5` at the README commit).** `make signoff SIGNOFF_FLAGS=--record` and
+`make views` in a clean checkout, and `signoff run --release`, both read
+SIGNOFF PASS on the same layout, byte for byte. Release 1.4 (run 013) was
+never signed off. One row stands in `signoff/pending`:
+`project:xprop:scan_out`.
+
+## Release 1.5
+
+Release 1.5 is a new base layout of release 1.4 with these fixes:
+
+- A `COMMIT` taken while a `TUSER` pixel was parked was used by the parked
+  frame. The core now holds the take from the pixel's transfer until it
+  has started its frame (`tests/review/parked_sof_commit_tb.sv`).
+- A ring frame whose RESP byte was sampled at the first `ring_clk` edge in
+  reset still acted. Ring bytes and the core's takes are now masked by the
+  registered reset (`tests/review/ring_reset_resp_tb.sv`).
+- `a_ring_probe_four_phase` fired on legal resets; both probe assertions
+  are restated (`tests/review/reset_pair_probe_tb.sv`).
+- `u_mbist` `bist_select` is no longer held by case analysis in func and
+  bist; worst setup from it is +38.1 ps at SS (run 014).
+- The unknown-control-output check runs on the routed netlist.
+  `scan_out` has an unknown bit in functional use and is pending.
+
+Standard-cell power at SS is 16.599 mW at full load, 0.975 mW at idle and
+5.992 mW at partial load, leakage 0.53 mW; every power target is met
+(run 014). The ECO and metal-change scripts of releases 1.1 and 1.3 are in
+`archive/`, which names the commits at which they run.
 
 ## Release 1.4
 
@@ -96,7 +105,8 @@ and on the ungated branches took 1.22 of the 2.23 mW at idle.
 
 | Release | Signed-off commit | Run | How |
 |---|---|---|---|
-| 1.4 | not yet signed off | 013 | `make` and `make signoff` at the latest commit; run 013 read commits e2b5500 and 8dd02c7 |
+| 1.5 | 5e30637 | 014 | `make` and `make signoff` at that commit (README and tag `v1.5` at the next commit) |
+| 1.4 | not signed off | 013 | `make` and `make signoff` at the latest commit; run 013 read commits e2b5500 and 8dd02c7 |
 | 1.3 | 02a9e43 | 011 | `make` and `make signoff` at that commit (README at b97ab95, tag `v1.3`): the base from release 1.2's RTL by the reverse patch, then the metal stage |
 | 1.2 | a476861 | 009 | `make` and `make signoff` at that commit (README at b0dd592, tag `v1.2`) |
 | 1.1 | 14123fe | 008 | `make` and `make signoff` at that commit (README at 0052179, tag `v1.1`) |
@@ -226,7 +236,7 @@ every window, 0.06% of full-load and 0.49% of idle standard-cell power
 
 ## Targets and results
 
-The figures are release 1.4's, from run 013.
+The figures below are release 1.4's, from run 013; release 1.5's are in run 014 and the section above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
