@@ -110,8 +110,8 @@ Bring-up:
 
 1. Assert both resets with both clocks running, then release them. Requests
    are sent to the core once each side has answered the other's probes,
-   within 12 ``ring_clk`` plus 12 ``core_clk`` periods after the later
-   release.
+   at most 24 ``ring_clk`` plus 24 ``core_clk`` periods after the last
+   domain to be reset leaves reset (142 ns at 5 ns and 909 ps).
 2. Run the memory test if wanted (section Test).
 3. Load the grid, one ``GRID_WRITE`` a word. A write answered ``BUSY`` is sent
    again. A frame of W x H reads ((H-1) >> SY) + 2 node rows and ((W-1) >>

@@ -711,8 +711,9 @@ again. The core may take it then and copy the committed set or the staged
 grid word, so neither may change until the core has answered the probes.
 Until then ``COMMIT_PENDING`` and ``GRID_PENDING`` read 1, and a ``COMMIT`` or
 ``GRID_WRITE`` is answered ``BUSY`` with no effect. With both clocks running
-this lasts at most 12 ``ring_clk`` plus 12 ``core_clk`` periods after the last
-domain to be reset leaves reset. With
+this lasts at most 24 ``ring_clk`` plus 24 ``core_clk`` periods after the last
+domain to be reset leaves reset (142 ns at 5 ns and 909 ps), wherever a reset
+of either domain falls in the other domain's probe exchange. With
 ``core_clk`` stopped, or the core held in reset, it lasts until the core runs
 out of reset. ``BIST_PENDING`` likewise stays 1 until then if a test was
 requested, and status updates wait until the ring domain has left its
