@@ -15,12 +15,152 @@ The picture above is release 1.5's routed layout from run 014;
 `runs/014_vt_map.png` colours its cells by threshold voltage and
 `runs/014_ir_map.png` is its static IR map.
 
-**Status: release 1.5 is signed off at commit 5e30637 (run 014, tag
-`v1.5` at the README commit).** `make signoff SIGNOFF_FLAGS=--record` and
-`make views` in a clean checkout, and `signoff run --release`, both read
-SIGNOFF PASS on the same layout, byte for byte. Release 1.4 (run 013) was
-never signed off. One row stands in `signoff/pending`:
-`project:xprop:scan_out`.
+**Status: release 1.5 is not signed off.** Run 014 built its layout at
+commit 5e30637 (tag `v1.5` at the README commit after it). There
+`make signoff SIGNOFF_FLAGS=--record` and `make views` in a clean checkout,
+and `signoff run --release`, both read SIGNOFF PASS on the same layout,
+byte for byte. One miss of the project's own checks,
+`project:xprop:scan_out`, stands in `signoff/pending` (section What is
+open), and by the statement of work, section Deliverables and acceptance,
+the design is not signed off while it does. Release 1.4 (run 013) was never
+signed off either.
+
+## Targets and results
+
+Release 1.5, run 014. Where run 014 kept no figure for a check that it
+passed, the row says so.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with OCV | 909 ps, and +20 ps kept | +21.5 ps in `func` and `bist`, +5,688 ps in `shift` | 014, sign-off slack |
+| Hold at SS and FF, every mode | 0 ps, and +6 ps kept at FF for flat timing of the two copies | +9.4 ps, worst of both corners, at FF in every mode | 014, sign-off slack |
+| Throughput | 1,000 pixels per 1,000 cycles | 1,000 | 014, testbench `test=workload` |
+| Luma latency | two lines plus 16 cycles | 8 cycles after input (y+2, x+2) at full and quarter rate | testbench `test=workload`, `test=partial` |
+| Placed cells | about 50,000 | 52,473, of which 928 spares, none in use | 014 |
+| Utilization | 54% | 54.03% | 014 |
+| Outline | 3:2 landscape, die area 36,785 to 36,786 um2 | 234.90 x 156.60 um, 36,785.3 um2 | 014, sign-off goals |
+| Pins | release 1.1's | LEF abstract equal to release 1.1's | 014, sign-off rebuilt |
+| Port register spread | within 30 ps of the mean (flow target) | `core_clk` 31.6 ps at SS, within the sign-off's 45.45 ps but over the specification's 30 ps (open) | 014, sign-off clocks |
+| SLVT share | at most 28% of cells | 2.08% of 52,473 | 014, design-targets check |
+| Static IR drop | 2.4% at the workload's power (3% at 1.25 times full load) | VSS 2.03%, VDD 1.46% (2.54% and 1.82% scaled to 1.25 times full load) | 014, sign-off ir |
+| Standard-cell power at SS | full load at most 16.90 mW, idle at most 1.70 mW, partial load at most 6.00 mW, leakage at most 0.60 mW | 16.599, 0.975 and 5.992 mW, leakage 0.525 to 0.529 mW | 014, power check |
+| Idle and partial-load power | at most 15% and 40% of full load | 5.9% and 36.1% | 014, power check |
+| Sign-off power on the workload | no higher than release 1.3's 64.29 mW | 63.75 mW | 014, sign-off goals |
+| SRAM enable | none at idle, line buffer at most 50% | met; run 014 kept no figure (run 013: none at idle, line buffer 12.5%, grid store 14.1% at full load) | 014, SRAM duty check |
+| Unknown control outputs | known at every judged edge | known on the five handshake outputs; `scan_out` unknown in 195,843 of 195,843 samples (pending) | 014, unknown-output check on the routed netlist |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), 17 of 20 (85%) | 014, sign-off mutants |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | 014, sign-off coverage |
+| DRC, LVS | no marker beyond a stock block's | both passed; DRC is judged on the windows that the sign-off draws (77 of the die's 384 in run 013), LVS by tracing the GDS to the cells' pins; run 014 kept no window, marker or item counts | 014, sign-off |
+| Spare cells | about 1 to 2% of placed cells, each kind within 25 um of every site | 928 (1.8%), none in use, within 25 um; run 014 kept no distance | 014, spare-cell report |
+
+Figures name the run that made them; records are in `runs/`, with the table
+of runs in `runs/index.rst`. Release 1.4's figures are in run 013 and its
+section below, release 1.3's in runs 011 and 012, release 1.2's in run
+009, and release 1.1's in runs 007 and 008.
+
+## What is open
+
+One row stands in `signoff/pending`: `project:xprop:scan_out`. In run 014 `scan_out` was unknown in 195,843 of
+195,843 judged samples of the three four-state runs on the routed netlist.
+Each scan chain ends on a register that also drives `scan_out` in
+functional use, and chains 0 to 6 end on data registers without reset (for
+example `u_stream_out.store` and `u_coef_interp.increment`), which stay
+unknown until written. The interface gives `scan_out` a meaning only in
+shift; no design change has been made for the check. These weaknesses are
+known and listed where they arise:
+
+- The trunk gate's assertions run at RTL in the project's own
+  `make trunk-checks`, not in the sign-off's bench, which may not look
+  inside the design, nor in its mutant runs, which drop assertions. They
+  take the busy terms as given, so a trunk that closes mid-frame because a
+  term is defined wrongly passes them and every bench run (shown with
+  `~idle_q` dropped from `timing_busy`).
+- `make equiv-release` ends NOT-EQUIVALENT at an SRAM clock pin whose edge
+  the trunk gate removes while the SRAM is disabled; the rest of the
+  comparison with release 1.3's RTL is undecided. The sign-off's `equiv`
+  and `rtl` prove the netlist against release 1.5's RTL.
+- The testbench may hold 12 runs, so the clock-stop steps were folded into
+  `test=blanking`.
+- Setup at SS is +21.5 ps (run 014) against release 1.3's +33.4 ps: the
+  ECO stage repairs to 20 ps and the Vt recovery then spends what is left
+  above its 25 ps floor. On release 1.4 the flow's timing read func and
+  bist within 0.1 ps of the sign-off, but shift setup about 17 ps low
+  (5.5 ns of slack), which was not traced; release 1.5 was not compared.
+- Global routing of release 1.4 ended with 2 tracks of overflow on 2 gcell
+  edges, which detailed routing clears (0 router violations); run 014 kept
+  no overflow count. Release 1.2's base had none.
+- The port registers' clock spread is 31.6 ps at SS (run 014), within the
+  sign-off's 45.45 ps but over the 30 ps that the specification's section
+  Clock tree asks, since the `s_axis` registers now run ahead of the
+  trunk gate and the `m_axis` registers behind it (design review, R6-4).
+- The Vt recovery is the flow's longest stage (19 minutes for release
+  1.4). It refuses a failing group of 16 LVT
+  or 4 SLVT cells as a whole, and does not try LVT cells under 100 ps of
+  setup, so some cells that could swap one by one keep their threshold.
+- The grid-write hold of release 1.3 has two limits that the Kazoo-DBL
+  interface states for software (design review R5-3 and R5-4): a frame
+  that never ends holds a grid write for as long, and after a ring reset
+  `GRID_PENDING` at 0 only means that a new `GRID_WRITE` is accepted, while
+  a word taken before the reset can still be held behind a test.
+  `BIST_PENDING` still reads 0 after a ring reset while a test taken before
+  it waits, since showing it would need a new crossing.
+- The testbench's SRAM idle rule holds the SRAMs busy for 2,816 cycles
+  after a `BIST_START`, and a write held behind a test lands about 240
+  cycles inside that. Two tests back to back would push it past, and the
+  idle check would then fail on a correct design (R5-6). No step runs two
+  tests back to back.
+- The bench cannot shift the scan chains at RTL. Step 32 enters a scan
+  test with a test requested and judges no port from the shift to the
+  resets that end it, so it checks only that those resets clear the test
+  and leave the grid as it was. No step holds a taken grid write across a
+  ring reset while the test is only requested, or makes a second
+  `BIST_START` while one is requested.
+- R5-1, the fault of R4-3's mapping, has no RTL step, since the RTL is
+  right. Equivalence and the gate-level runs of the metal change cover it
+  (run 011).
+- The spare registers have their clocks tied and are on no scan chain. A
+  fix that uses one connects its clock and scan pins in metal, and hold in
+  shift must then be timed on the changed chain (R4-6). The spares are LVT,
+  so a fix on a path that needs SLVT speed takes a base-layer change.
+- The SRAM views are typical only, so timing through the SRAMs, SRAM power
+  and the IR drop are estimates.
+- Six mutants of the sign-off's draw survive in run 014, three over all
+  modules and three in control logic; the sign-off lists them as 16, 23,
+  24, 102, 107 and 108. Release 1.4 had five: bit 1 of `trunk_drain`
+  inverted, which only moves the end of the trunk's drain, and so power,
+  and which no port shows, and four of release 1.3, each argued
+  unobservable in the specification's verification section (equivalence
+  could not prove any of them). Which of run 014's survivors these are, and
+  what the sixth is, was not traced, and the sixth has no better test yet.
+- Release 1.5 places 52,473 cells, 1,766 more than release 1.4; the rise
+  was not traced.
+- Steps 22 to 24 of `test=resets` pass on the 1.0 RTL at the ports, since a
+  zero-delay simulation never shows a torn set; only the crossing
+  assertions catch 1.0 there. Of the three releases of a held core reset in
+  steps 26 and 27, the bound on the time to `s_axis_tready` is asserted on
+  one. The interface gives no bound for a release with `CONFIGURED` at 0
+  (the first of step 26) or with `core_clk` stopped (step 27), so neither
+  is asserted. The testbench fails a pulsed core reset that begins before
+  `s_axis_tready` has risen from the last bounded release, but not a held
+  one, and the case generator checks the clock and `CONFIGURED` before it
+  marks a release as bounded, but not the 15 quiet `ring_clk` cycles that
+  the interface also asks for (step 26 meets them).
+- The keep-out takes the chip's sensor cell, but the block gives no pins or
+  tracks for its supply and signals; that needs agreement with the chip team
+  and a new layout run (Kazoo-DBL integration notes, section Floorplan).
+- Flat timing of the chip's two copies has not been run; the block keeps
+  +9.4 ps of hold at FF for it (run 014).
+- 236 registers stay on the clock that runs at idle: the stream input and
+  the line timing's input counters, the synchronizers, the core side of the
+  crossings and the trunk enable (register census, run 012 and the
+  specification's section Clock tree). With the ring domain they draw
+  0.32 mW of the 1.00 mW at idle.
+- The power check's leakage weighting takes a cell's inputs as independent,
+  which read 1.0% below the states in the dump on a sample of 4,000 cells.
+- The unknown-output check does not see a register that takes a known value
+  at its first clock edge; the testbench's resets run covers that case.
+- DRC runs on the windows that the sign-off draws, 77 of the die's 384 in
+  run 013; run 014 kept no count.
 
 ## Release 1.5
 
@@ -105,7 +245,7 @@ and on the ungated branches took 1.22 of the 2.23 mW at idle.
 
 | Release | Signed-off commit | Run | How |
 |---|---|---|---|
-| 1.5 | 5e30637 | 014 | `make` and `make signoff` at that commit (README and tag `v1.5` at the next commit) |
+| 1.5 | not signed off (`project:xprop:scan_out` pending) | 014 | `make` and `make signoff` at 5e30637, which run 014 read (README and tag `v1.5` at the next commit) |
 | 1.4 | not signed off | 013 | `make` and `make signoff` at the latest commit; run 013 read commits e2b5500 and 8dd02c7 |
 | 1.3 | 02a9e43 | 011 | `make` and `make signoff` at that commit (README at b97ab95, tag `v1.3`): the base from release 1.2's RTL by the reverse patch, then the metal stage |
 | 1.2 | a476861 | 009 | `make` and `make signoff` at that commit (README at b0dd592, tag `v1.2`) |
@@ -233,132 +373,6 @@ From every free site a spare of each kind lies within 22.6 um (Manhattan),
 against the plan's bound of 25 um. The spares cost 10.87 uW of leakage in
 every window, 0.06% of full-load and 0.49% of idle standard-cell power
 (run 009, power check).
-
-## Targets and results
-
-The figures below are release 1.4's, from run 013; release 1.5's are in run 014 and the section above.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, and +20 ps kept | +21.6 ps in `func` and `bist`, +5,573 ps in `shift` | 013, sign-off slack |
-| Hold at SS and FF, every mode | 0 ps, and +6 ps kept at FF for flat timing of the two copies | +9.1 ps at FF in every mode, +19.1 ps at SS | 013, sign-off slack |
-| Throughput | 1,000 pixels per 1,000 cycles | 1,000 | 013, testbench `test=workload` |
-| Luma latency | two lines plus 16 cycles | 8 cycles after input (y+2, x+2) at full and quarter rate | testbench `test=workload`, `test=partial` |
-| Placed cells | about 50,000 | 50,707, of which 928 spares, none in use | 013 |
-| Utilization | 54% | 53.6% | 013 |
-| Outline | 3:2 landscape, die area 36,785 to 36,786 um2 | 234.90 x 156.60 um, 36,785.3 um2 | 013, sign-off goals |
-| Pins | release 1.1's | LEF abstract equal to release 1.1's | 013, sign-off rebuilt |
-| Port register spread | within 30 ps of the mean (flow target) | `core_clk` 43.8 ps at SS, within the sign-off's 45.45 ps but over the 30 ps of the specification (open) | 013, sign-off clocks |
-| SLVT share | at most 28% of cells | 2.74% (1,390 of 50,707) | 013, design-targets check |
-| Static IR drop | 2.4% at the workload's power (3% at 1.25 times full load) | VSS 2.03%, VDD 1.47% (2.53% and 1.84% scaled to 1.25 times full load) | 013, sign-off ir |
-| Standard-cell power at SS | full load at most 16.90 mW, idle at most 1.70 mW, partial load at most 6.00 mW, leakage at most 0.60 mW | 16.638, 0.997 and 6.013 mW (partial pending), leakage 0.561 to 0.565 mW | 013, power check |
-| Idle and partial-load power | at most 15% and 40% of full load | 6.0% and 36.1% | 013, power check |
-| Sign-off power on the workload | no higher than release 1.3's 64.29 mW | 63.78 mW | 013, sign-off goals |
-| SRAM enable | none at idle, line buffer at most 50% | none at idle (the SRAM clocks stop with the trunk, so the idle window sees 16 edges); line buffer 12.5%, grid store 14.1% at full load | 013, SRAM duty check |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | 013, sign-off mutants |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 013, sign-off coverage |
-| DRC, LVS | no marker beyond a stock block's | no judged DRC marker on 77 of the die's 384 windows (48,960 markers in 15 rules that stock blocks break too are not judged); LVS by tracing the GDS to the cells' pins, 7 of 7 items | 013 |
-| Spare cells | about 1 to 2% of placed cells, each kind within 25 um of every site | 928 (1.8%), none in use, farthest 22.6 um | 013, spare-cell report |
-
-Figures name the run that made them; records are in `runs/`, with the table
-of runs in `runs/index.rst`. Release 1.3's figures are in runs 011 and 012,
-release 1.2's in run 009, and release 1.1's in runs 007 and 008.
-
-## What is open
-
-One row stands in `signoff/pending`, the project's own
-`project:power:partial_mw`: partial-load standard-cell power is 6.013 mW
-against 6.00 mW after two attempts (the first layout behind the trunk gate
-read 6.289 mW), and a third attempt, holding data still in the three
-invalid cycles of four at partial load, was not made. These weaknesses are
-known and listed where they arise:
-
-- The trunk gate's assertions run at RTL in the project's own
-  `make trunk-checks`, not in the sign-off's bench, which may not look
-  inside the design, nor in its mutant runs, which drop assertions. They
-  take the busy terms as given, so a trunk that closes mid-frame because a
-  term is defined wrongly passes them and every bench run (shown with
-  `~idle_q` dropped from `timing_busy`).
-- `make equiv-release` ends NOT-EQUIVALENT at an SRAM clock pin whose edge
-  the trunk gate removes while the SRAM is disabled; the rest of the
-  comparison with release 1.3's RTL is undecided. The sign-off's `equiv`
-  and `rtl` prove the netlist against release 1.4's RTL.
-- The testbench may hold 12 runs, so the clock-stop steps were folded into
-  `test=blanking`.
-- Setup at SS is +21.6 ps against release 1.3's +33.4 ps: the ECO stage
-  repairs to 20 ps and the Vt recovery then spends what is left above its
-  25 ps floor. The flow's timing reads func and bist within 0.1 ps of the sign-off, but
-  shift setup about 17 ps low (5.5 ns of slack), which was not traced.
-- Global routing of release 1.4 ends with 2 tracks of overflow on 2 gcell
-  edges, which detailed routing clears (0 router violations). Release
-  1.2's base had none.
-- The port registers' clock spread is 43.8 ps at SS, within the
-  sign-off's 45.45 ps but over the 30 ps that the specification's section
-  Clock tree asks, since the `s_axis` registers now run ahead of the
-  trunk gate and the `m_axis` registers behind it (design review, R6-4).
-- The Vt recovery takes 19 minutes. It refuses a failing group of 16 LVT
-  or 4 SLVT cells as a whole, and does not try LVT cells under 100 ps of
-  setup, so some cells that could swap one by one keep their threshold.
-
-- The grid-write hold of release 1.3 has two limits that the Kazoo-DBL
-  interface states for software (design review R5-3 and R5-4): a frame
-  that never ends holds a grid write for as long, and after a ring reset
-  `GRID_PENDING` at 0 only means that a new `GRID_WRITE` is accepted, while
-  a word taken before the reset can still be held behind a test.
-  `BIST_PENDING` still reads 0 after a ring reset while a test taken before
-  it waits, since showing it would need a new crossing.
-- The testbench's SRAM idle rule holds the SRAMs busy for 2,816 cycles
-  after a `BIST_START`, and a write held behind a test lands about 240
-  cycles inside that. Two tests back to back would push it past, and the
-  idle check would then fail on a correct design (R5-6). No step runs two
-  tests back to back.
-- The bench cannot shift the scan chains at RTL. Step 32 enters a scan
-  test with a test requested and judges no port from the shift to the
-  resets that end it, so it checks only that those resets clear the test
-  and leave the grid as it was. No step holds a taken grid write across a
-  ring reset while the test is only requested, or makes a second
-  `BIST_START` while one is requested.
-- R5-1, the fault of R4-3's mapping, has no RTL step, since the RTL is
-  right. Equivalence and the gate-level runs of the metal change cover it
-  (run 011).
-- The spare registers have their clocks tied and are on no scan chain. A
-  fix that uses one connects its clock and scan pins in metal, and hold in
-  shift must then be timed on the changed chain (R4-6). The spares are LVT,
-  so a fix on a path that needs SLVT speed takes a base-layer change.
-- The SRAM views are typical only, so timing through the SRAMs, SRAM power
-  and the IR drop are estimates.
-- Five mutants of the sign-off's draw survive, three over all modules
-  and two in control logic. One is new: bit 1 of `trunk_drain` inverted,
-  which only moves the end of the trunk's drain, and so power, and which no
-  port shows. The other four are release 1.3's, each argued unobservable in
-  the specification's verification section; equivalence could not prove
-  any of them.
-- Steps 22 to 24 of `test=resets` pass on the 1.0 RTL at the ports, since a
-  zero-delay simulation never shows a torn set; only the crossing
-  assertions catch 1.0 there. Of the three releases of a held core reset in
-  steps 26 and 27, the bound on the time to `s_axis_tready` is asserted on
-  one. The interface gives no bound for a release with `CONFIGURED` at 0
-  (the first of step 26) or with `core_clk` stopped (step 27), so neither
-  is asserted. The testbench fails a pulsed core reset that begins before
-  `s_axis_tready` has risen from the last bounded release, but not a held
-  one, and the case generator checks the clock and `CONFIGURED` before it
-  marks a release as bounded, but not the 15 quiet `ring_clk` cycles that
-  the interface also asks for (step 26 meets them).
-- The keep-out takes the chip's sensor cell, but the block gives no pins or
-  tracks for its supply and signals; that needs agreement with the chip team
-  and a new layout run (Kazoo-DBL integration notes, section Floorplan).
-- Flat timing of the chip's two copies has not been run; the block keeps
-  +9.5 ps of hold at FF for it.
-- 236 registers stay on the clock that runs at idle: the stream input and
-  the line timing's input counters, the synchronizers, the core side of the
-  crossings and the trunk enable (register census, run 012 and the
-  specification's section Clock tree). With the ring domain they draw
-  0.32 mW of the 1.00 mW at idle.
-- The power check's leakage weighting takes a cell's inputs as independent,
-  which read 1.0% below the states in the dump on a sample of 4,000 cells.
-- The unknown-output check does not see a register that takes a known value
-  at its first clock edge; the testbench's resets run covers that case.
-- DRC runs on 77 of the die's 384 windows, as the sign-off draws them.
 
 ## Building and testing
 
